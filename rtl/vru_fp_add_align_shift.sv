@@ -10,26 +10,29 @@ module vru_fp_add_align_shift (
   output logic        saturate
 );
 
-  logic [52:0] significand;
+  logic [51:0] fraction_inverted;
   logic [5:0]  shift_amount;
   logic [55:0] inverted;
-  logic [6:0]  first_lost;
-  logic [7:0]  shift_margin;
+  logic [51:0] fraction_reversed;
+  logic [5:0]  trailing_zeros;
+  logic [7:0]  margin_normal;
+  logic [7:0]  margin_subnormal;
   logic        any_bit;
+
+  // Invert the fraction for a subtraction while the field is tested for zero
+  assign fraction_inverted = fraction ^ {52{invert}};
 
   // A subnormal keeps its exponent field of 0 and enters with its fraction
   // doubled, which is its value at exponent 1. The zero test of the field then
   // drives only the shifter data, never the shift amount.
-  assign significand = normal ? {1'b1, fraction} : {fraction, 1'b0};
+  assign inverted = normal ? {~invert, fraction_inverted, {3{invert}}} : {fraction_inverted, {4{invert}}};
 
   // Shift by the low bits, saturate on the high bits. Bit 11 is the carry of
   // the subtraction, clear when the difference is negative.
   assign shift_amount = difference[5:0];
   assign saturate = difference[11] & (|difference[10:6]);
 
-  // Invert before the shift and fill with the inversion, so that no XOR
-  // follows the shifter
-  assign inverted = {significand, 3'b000} ^ {56{invert}};
+  // Fill with the inversion, so that no XOR follows the shifter
   assign shifted = 56'($signed({invert, inverted}) >>> shift_amount);
 
   // Bit 0 carries the OR of every bit shifted onto or below it, which keeps
@@ -37,27 +40,29 @@ module vru_fp_add_align_shift (
   // reaches bit 0 once the shift is at least its position plus 4, one more for
   // the doubled subnormal. This is the sticky bit from the trailing zeros of
   // method 7 of "The float add and the exponent alignment: the known methods"
-  // (section 2), counted while the exponents are subtracted.
-  always_comb begin
-    first_lost = 7'd56;
-    for (int j = 51; j >= 0; j--) begin
-      if (fraction[j]) begin
-        first_lost = normal ? 7'(j + 4) : 7'(j + 5);
-      end
-    end
+  // (section 2), counted while the exponents are subtracted. The one below the
+  // reversed fraction stands for the hidden bit of a zero fraction.
+  for (genvar j = 0; j < 52; j++) begin : reverse_bit
+    assign fraction_reversed[j] = fraction[51-j];
   end
 
-  // Compare the shift with the lowest one, from the carry of shift - first_lost
+  vru_fp_add_leading_zeros count_trailing (
+    .value ({fraction_reversed, 1'b1, 11'b0}),
+    .count (trailing_zeros)
+  );
+
+  // Compare the shift with the lowest one, from shift - trailing_zeros and
+  // shift - trailing_zeros - 1 with their carries
   vru_fp_add_compound_adder #(
     .WIDTH (7)
   ) compare_lost (
     .a            ({1'b0, shift_amount}),
-    .b            (~first_lost),
-    .sum          (),
-    .sum_plus_one (shift_margin)
+    .b            (~{1'b0, trailing_zeros}),
+    .sum          (margin_subnormal),
+    .sum_plus_one (margin_normal)
   );
 
   assign any_bit = normal | (|fraction);
-  assign sticky = any_bit & (saturate | shift_margin[7]);
+  assign sticky = any_bit & (saturate | (normal ? (margin_normal[7] & (|margin_normal[6:2])) : (margin_subnormal[7] & (|margin_subnormal[6:2]))));
 
 endmodule

@@ -124,7 +124,7 @@ module fp_add_tb;
       end
     end
 
-    // Reset at the start and once in mid-traffic
+    // Reset at the start and every 250,000 cycles in mid-traffic
     if (cycle < 4) begin
       rst_n <= 1'b0;
     end else if (cycle % 250000 == 5000 || cycle % 250000 == 5001) begin

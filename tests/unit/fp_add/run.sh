@@ -26,7 +26,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module fp_add_tb \
   --Mdir "$build/obj" \
   "$here/fp_add_tb.sv" \
-  "$here/asap7_lvt_clock_gate.sv" \
+  "$here/../common/asap7_lvt_clock_gate.sv" \
   "$repository"/rtl/vru_fp_add*.sv \
   "$repository/rtl/vru_clock_gate.sv" \
   "$kit_models/asap7sc7p5t_SEQ_RVT_TT_220101.v" \

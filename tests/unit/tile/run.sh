@@ -38,7 +38,7 @@ timeout 1200 verilator --cc --exe --build -j 2 -O2 \
   --top-module vru_tile -Mdir "$build/obj" \
   "$root"/rtl/vru_clock_gate.sv "$root"/rtl/vru_fp_add*.sv \
   "$root/rtl/vru_lane.sv" "$root/rtl/vru_node.sv" "$root/rtl/vru_tile.sv" \
-  "$bench/asap7_lvt_clock_gate.sv" "$kit_cells" "$bench/tile_bench.cpp" \
+  "$bench/../common/asap7_lvt_clock_gate.sv" "$kit_cells" "$bench/tile_bench.cpp" \
   -o tile_bench > "$build/build.log" 2>&1 || {
   tail -20 "$build/build.log"
   fail_setup "verilator build failed (see $build/build.log)"
