@@ -23,3 +23,59 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into four chains after placement"
+
+# Tile port budgets, from the placement of the spine registers around the tile
+
+# Beat data from the element port registers beside the north pins
+[[timing.port]]
+name = ["lane_data*", "lane_active"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+# Beat valid and last, broadcast across the die
+[[timing.port]]
+name = ["lane_valid", "lane_last"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+# Node operands from the hop register beside the south pins
+[[timing.port]]
+name = ["node_valid", "node_a*", "node_b*", "node_flags*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+# Reset from the reset register copy beside the tile
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+# Scan enable and scan inputs, idle in this mode
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+# Sums and scan outputs to registers up to three tile columns away
+[[timing.port]]
+name = ["lane_sum*", "node_sum*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+# Scan shift: every port against the 10 ns tester clock
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Drive and load at every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0

@@ -1,0 +1,50 @@
+# Lane tile flow settings
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TILE_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = vru_tile
+export DESIGN_NICKNAME = vru_tile
+
+# Sources and constraints
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
+  vru_clock_gate.sv \
+  $(notdir $(wildcard $(PROJECT_DIR)/rtl/vru_fp_add*.sv)) \
+  vru_lane.sv \
+  vru_node.sv \
+  vru_tile.sv)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/vru_tile_flow.sdc
+export TILE_FLOW_SDC = $(SDC_FILE)
+
+# Synthesis at the slow corner. ABC_AREA selects ABC's script that maps
+# for delay against the clock period.
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+
+# Floorplan from the plan that flow/floorplan.py derives from the netlist
+export TILE_PLAN_DIR = $(WORK_HOME)/plan/$(FLOW_VARIANT)
+export TILE_PLAN = $(TILE_PLAN_DIR)/tile_plan.tcl
+-include $(TILE_PLAN_DIR)/tile_plan.mk
+export FOOTPRINT_TCL = $(TILE_SCRIPTS)/tile_pins.tcl
+export POST_FLOORPLAN_TCL = $(TILE_SCRIPTS)/scan_replace.tcl
+
+# Power grid and the reserved M6 bands
+export PDN_TCL = $(TILE_SCRIPTS)/tile_pdn.tcl
+export POST_PDN_TCL = $(TILE_SCRIPTS)/tile_bands.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/place_check.tcl
+export PLACE_DENSITY ?= 0.60
+export POST_RESIZE_TCL = $(TILE_SCRIPTS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(TILE_SCRIPTS)/place_report.tcl
