@@ -21,7 +21,7 @@ sdc = ["constraints/vru_top_shift.sdc"]
 # Lane tile, hardened once
 [[macro]]
 name = "vru_tile"
-lef = "build/vru_tile/results/asap7/vru_tile/base/vru_tile.lef"
+lef = "build/vru_tile/views/vru_tile.lef"
 gds = "build/vru_tile/results/asap7/vru_tile/base/6_final.gds"
 lib = { slow = "build/vru_tile/views/vru_tile_slow.lib", typical = "build/vru_tile/views/vru_tile_typical.lib", fast = "build/vru_tile/views/vru_tile_fast.lib" }
 

@@ -168,6 +168,7 @@ module vru_tb;
   int errors = 0;
   bit judging = 1'b0;
   bit stop_requested = 1'b0;
+  bit setup_done = 1'b0;
   string set_names[$];
   int set_first[string];
   int set_count[string];
@@ -223,7 +224,6 @@ module vru_tb;
   int ready_rise_edge = -1;
   int commands_at_reset_edge = 0;
   int beats_at_reset_edge = 0;
-  int results_at_reset_edge = 0;
   int abandoned_results = 0;
   int last_beat_edge_any = -100;
   int started_open = 0;
@@ -254,7 +254,6 @@ module vru_tb;
   bit register_reset_active = 1'b0;
   int register_reset_first_edge = -1;
   int register_reset_last_edge = -100;
-  int register_reset_low_edges = 0;
   int writes_at_reset_edge = 0;
   logic [7:0] write_addresses[$];
   logic [35:0] write_payloads[$];
@@ -275,8 +274,6 @@ module vru_tb;
   int axi_aw_edge = -1;
   int axi_w_edge = -1;
   int axi_ar_edge = -1;
-  int axi_b_edge = -1;
-  int axi_r_edge = -1;
 
   // Access requests to the master process
   bit access_write = 1'b0;
@@ -473,14 +470,14 @@ module vru_tb;
 
   // Drive the inputs and sample the outputs between edges, away from every clock edge
   always @(negedge clk) begin
-    cmd_valid = next_cmd_valid;
-    cmd_length = next_cmd_length;
-    cmd_scalar = next_cmd_scalar;
-    cmd_tag = next_cmd_tag;
-    elem_valid = next_elem_valid;
-    elem_data = next_elem_data;
-    elem_mask = next_elem_mask;
-    res_ready = next_res_ready;
+    cmd_valid <= next_cmd_valid;
+    cmd_length <= next_cmd_length;
+    cmd_scalar <= next_cmd_scalar;
+    cmd_tag <= next_cmd_tag;
+    elem_valid <= next_elem_valid;
+    elem_data <= next_elem_data;
+    elem_mask <= next_elem_mask;
+    res_ready <= next_res_ready;
     sampled_cmd_ready <= cmd_ready;
     sampled_elem_ready <= elem_ready;
     sampled_res_valid <= res_valid;
@@ -545,7 +542,6 @@ module vru_tb;
         core_reset_count++;
         if (command_handshake) commands_at_reset_edge++;
         if (beat_handshake) beats_at_reset_edge++;
-        if (result_handshake) results_at_reset_edge++;
         if (judging) begin
           message = $sformatf("rst_n sampled low: %0d results, %0d beats and %0d unsent commands abandoned",
                               expected_results.size(), owed_beats.size(), command_source.size() + (command_current >= 0 ? 1 : 0));
@@ -681,7 +677,8 @@ module vru_tb;
           started_open++;
           if (started_open > started_open_max) started_open_max = started_open;
           if (judging && started_open > RESULT_SLOTS) begin
-            fail($sformatf("a reduction started with %0d results in flight or held (at most %0d)", started_open - 1, RESULT_SLOTS));
+            fail($sformatf("a reduction started while %0d were in flight or held; it may start only below %0d",
+                           started_open - 1, RESULT_SLOTS));
           end
         end
         issued[serial].beats_taken++;
@@ -1061,7 +1058,6 @@ module vru_tb;
       if (s_axi_bvalid && held >= hold) begin
         s_axi_bready = 1'b1;
         response = s_axi_bresp;
-        axi_b_edge = edge_count + 1;
         register_cycle();
         s_axi_bready = 1'b0;
         break;
@@ -1099,7 +1095,6 @@ module vru_tb;
         s_axi_rready = 1'b1;
         data = s_axi_rdata;
         response = s_axi_rresp;
-        axi_r_edge = edge_count + 1;
         register_cycle();
         s_axi_rready = 1'b0;
         break;
@@ -1596,6 +1591,7 @@ module vru_tb;
     workload_count = set_count["workload"];
     random_first = set_first["random"];
     random_count = set_count["random"];
+    if (random_count < 5) abort("reset_edge: the random set has fewer than 5 commands");
     start_run(1'b1);
 
     // Command at the edge that first samples rst_n low
@@ -1646,10 +1642,14 @@ module vru_tb;
     end
 
     // Write at the edge that first samples reg_rst_n low, with the master reset too
+    write_register(ADDRESS_CTRL, CTRL_FIELDS);
+    read_register(ADDRESS_FLAGS, data);
+    expect_irq(|data[2:0], "reset_edge: irq before reg_rst_n");
+    note($sformatf("reset_edge: CTRL %08h, FLAGS %08h and irq %b before reg_rst_n", CTRL_FIELDS, data, irq));
     count_before = writes_at_reset_edge;
     register_cycle();
     s_axi_awaddr = ADDRESS_CTRL;
-    s_axi_wdata = CTRL_FIELDS;
+    s_axi_wdata = CTRL_IE_NX;
     s_axi_wstrb = 4'hF;
     s_axi_awvalid = 1'b1;
     s_axi_wvalid = 1'b1;
@@ -1682,9 +1682,11 @@ module vru_tb;
     if (data != 32'd0 || response != OKAY) begin
       fail($sformatf("reset_edge: CTRL reads %08h (%02b) after reg_rst_n, expected 0", data, response));
     end else begin
-      note($sformatf("reset_edge: read offered at edge %0d taken at edge %0d, CTRL reads 0; the write at the reset edge was dropped",
+      note($sformatf("reset_edge: read offered at edge %0d taken at edge %0d, CTRL reads 0 and the write at the reset edge was dropped",
                      reset_end, axi_ar_edge));
     end
+    expect_flags(3'b000, "reset_edge: FLAGS after reg_rst_n");
+    if (irq !== 1'b0) fail("reset_edge: irq is high after reg_rst_n");
 
     // Write in the first cycle after reg_rst_n
     register_cycle();
@@ -1742,7 +1744,6 @@ module vru_tb;
     int coincide;
     int irq_low_before;
     logic [31:0] flags;
-    logic [1:0] response;
     logic expected;
 
     write_register(ADDRESS_CTRL, CTRL_ENABLE | CTRL_IE_NX);
@@ -1778,6 +1779,7 @@ module vru_tb;
       while (edge_count + 1 < handshake_edge) @(negedge clk);
       irq_low_before = irq_low_samples;
       axi_access(1'b1, 1'b0, ADDRESS_FLAGS, {29'd0, FLAG_NX}, 4'hF, 0, 0, 0, 1'b1);
+      if (access_write_response != OKAY) fail("axi: the clear of FLAGS.NX did not respond OKAY");
       wait_done(1000, "axi: sweep");
       cycles(8);
       read_register(ADDRESS_FLAGS, flags);
@@ -2017,17 +2019,81 @@ module vru_tb;
     foreach (set_names[i]) load_set(set_names[i]);
 
     case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "lengths": test_lengths();
-      "directed": test_directed();
-      "reset_mid": test_reset_mid();
-      "reset_pulse": test_reset_pulse();
-      "reset_edge": test_reset_edge();
-      "axi": test_axi();
+      "workload", "random", "lengths", "directed", "reset_mid", "reset_pulse", "reset_edge", "axi": setup_done = 1'b1;
       default: abort({"unknown test '", test_name, "'"});
     endcase
-    cycles(20);
-    finish_run();
+  end
+
+  // One process per test keeps each compiled function small
+  initial begin
+    wait (setup_done);
+    if (test_name == "workload") begin
+      test_workload();
+      cycles(20);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "random") begin
+      test_random();
+      cycles(20);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "lengths") begin
+      test_lengths();
+      cycles(20);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "directed") begin
+      test_directed();
+      cycles(20);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "reset_mid") begin
+      test_reset_mid();
+      cycles(20);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "reset_pulse") begin
+      test_reset_pulse();
+      cycles(20);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "reset_edge") begin
+      test_reset_edge();
+      cycles(20);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "axi") begin
+      test_axi();
+      cycles(20);
+      finish_run();
+    end
   end
 endmodule
