@@ -1,0 +1,163 @@
+# Control top flow and tile views
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+FLOW_VARIANT ?= base
+TILE_VARIANT ?= base
+export TMPDIR = /tmp
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.SECONDARY:
+
+# The platform's list replaces DFFHQx4 only when given on the command line.
+# Without DFFHQx4 every flip-flop maps to DFFHQN, which has a scan twin.
+# Synthesis maps to LVT alone, as for the tile; repair may use SLVT.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) *_ASAP7_75t_SL
+
+SCRIPTS = $(PROJECT_DIR)/flow/scripts
+TOP_CONFIG = $(PROJECT_DIR)/flow/vru_top/config.mk
+TILE_CONFIG = $(PROJECT_DIR)/flow/vru_tile/config.mk
+TOP_WORK = $(PROJECT_DIR)/build/vru_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/vru_top/$(FLOW_VARIANT)
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/vru_top/$(FLOW_VARIANT)
+TOP_LOGS = $(TOP_WORK)/logs/asap7/vru_top/$(FLOW_VARIANT)
+TOP_PLAN_DIR = $(TOP_WORK)/plan/$(FLOW_VARIANT)
+STAMPS = $(TOP_WORK)/stamps/$(FLOW_VARIANT)
+VIEWS = $(PROJECT_DIR)/build/vru_tile/views
+TILE_RESULTS = $(PROJECT_DIR)/build/vru_tile/results/asap7/vru_tile/$(TILE_VARIANT)
+
+# Tile database: the stage that the tile flow wrote last. A later stage left
+# from an earlier run is older than the stage before it, so it is passed over.
+TILE_ODB ?= $(firstword $(shell ls -t $(wildcard $(addprefix $(TILE_RESULTS)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb)) 2>/dev/null))
+TILE_SPEF = $(if $(filter 6_final.odb,$(notdir $(TILE_ODB))),$(wildcard $(TILE_RESULTS)/6_final.spef))
+TILE_SDC = $(PROJECT_DIR)/constraints/vru_tile_flow.sdc
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(NUM_CORES) DESIGN_CONFIG=$(TOP_CONFIG)
+ORFS_TOP = $(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+ORFS_SYNTH = $(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE_CELLS)'
+ORFS_TILE = $(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG)
+OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+
+# Values of ORFS variables, read from the tile or top configuration
+tile_value = $(shell $(ORFS_TILE) print-$(1) | sed 's/^[A-Z_0-9]*: //')
+top_values = $(ORFS_TOP) -s $(addprefix print-,$(1))
+
+KIT_LEFS = $(call tile_value,TECH_LEF) $(call tile_value,SC_LEF) $(call tile_value,ADDITIONAL_LEFS)
+slow_LIBS = $(call tile_value,WC_NLDM_LIB_FILES)
+typical_LIBS = $(call tile_value,TC_NLDM_LIB_FILES)
+fast_LIBS = $(call tile_value,BC_NLDM_LIB_FILES)
+
+# Content stamps
+# A stamp holds the hashes of a stage's inputs and the values of its
+# settings. It is rewritten, and so gets a new date, only when they change,
+# so that make's date check reruns a stage only on changed content.
+define update_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(sort $(1)); $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $@) changed"; fi
+endef
+
+.PHONY: all views lef libs synth plan floorplan place report clean_top FORCE
+all: views place report
+
+# Tile abstract views
+views: lef libs
+lef: $(VIEWS)/vru_tile.lef
+libs: $(VIEWS)/vru_tile_slow.lib $(VIEWS)/vru_tile_typical.lib $(VIEWS)/vru_tile_fast.lib
+
+$(STAMPS)/lef.sha: FORCE
+	@test -n "$(TILE_ODB)" || { echo "No tile database in $(TILE_RESULTS)"; exit 1; }
+	$(call update_stamp,$(TILE_ODB) $(SCRIPTS)/abstract_lef.tcl,echo $(TILE_ODB))
+
+$(VIEWS)/vru_tile.lef: $(STAMPS)/lef.sha
+	@mkdir -p $(VIEWS)
+	ABSTRACT_LEFS="$(KIT_LEFS)" ABSTRACT_ODB=$(TILE_ODB) ABSTRACT_LEF=$@ \
+	  $(OPENROAD) $(SCRIPTS)/abstract_lef.tcl 2>&1 | tee $(VIEWS)/vru_tile_lef.log
+
+$(STAMPS)/lib_%.sha: FORCE
+	@test -n "$(TILE_ODB)" || { echo "No tile database in $(TILE_RESULTS)"; exit 1; }
+	$(call update_stamp,$(TILE_ODB) $(TILE_SPEF) $(TILE_SDC) $(SCRIPTS)/abstract_timing.tcl $($*_LIBS),echo $(TILE_ODB) $($*_LIBS))
+
+# Write each corner's model in a session of its own
+$(VIEWS)/vru_tile_%.lib: $(STAMPS)/lib_%.sha
+	@mkdir -p $(VIEWS)
+	ABSTRACT_LIBS="$($*_LIBS)" ABSTRACT_ODB=$(TILE_ODB) ABSTRACT_SDC=$(TILE_SDC) ABSTRACT_SPEF=$(TILE_SPEF) \
+	  ABSTRACT_CORNER=$* ABSTRACT_LIB=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(OPENROAD) $(SCRIPTS)/abstract_timing.tcl 2>&1 | tee $(VIEWS)/vru_tile_$*.log
+
+# Top synthesis with the tile as a black box
+RTL = $(shell $(call top_values,VERILOG_FILES) | sed 's/^[A-Z_]*: //')
+SYNTH_SETTINGS = VERILOG_FILES SDC_FILE SYNTH_BLACKBOXES CORNER ABC_CLOCK_PERIOD_IN_PS ASAP7_USE_VT \
+  ADDER_MAP_FILE SYNTH_ARGS ABC_AREA SYNTH_HDL_FRONTEND DONT_USE_CELLS
+
+$(STAMPS)/synth.sha: FORCE
+	$(call update_stamp,$(RTL) $(PROJECT_DIR)/constraints/vru_top_flow.sdc,$(ORFS_SYNTH) -s $(addprefix print-,$(SYNTH_SETTINGS)))
+
+$(TOP_RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sha | $(VIEWS)/vru_tile_slow.lib
+	$(ORFS_SYNTH) do-yosys-canonicalize do-yosys
+
+# Netlist database. It holds the tile's LEF as read here, so a new abstract
+# needs a new database even where the netlist stays the same.
+$(STAMPS)/netlist.sha: $(TOP_RESULTS)/1_2_yosys.v FORCE
+	$(call update_stamp,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(VIEWS)/vru_tile.lef \
+	  $(VIEWS)/vru_tile_slow.lib $(SCRIPTS)/top_cells.tcl,true)
+
+synth: $(TOP_RESULTS)/1_synth.odb
+$(TOP_RESULTS)/1_synth.odb: $(STAMPS)/netlist.sha
+	$(ORFS_SYNTH) do-1_synth
+	TOP_ODB=$@ TOP_REPORTS=$(TOP_REPORTS) $(OPENROAD) $(SCRIPTS)/top_cells.tcl 2>&1 | tee $(TOP_LOGS)/1_3_top_cells.log
+
+# Floorplan plan from the tile's abstract and the netlist
+$(STAMPS)/plan.sha: $(TOP_RESULTS)/1_synth.odb FORCE
+	$(call update_stamp,$(PROJECT_DIR)/flow/top_floorplan.py $(VIEWS)/vru_tile.lef $(TOP_RESULTS)/1_2_yosys.v,true)
+
+plan: $(TOP_PLAN_DIR)/top_plan.tcl
+$(TOP_PLAN_DIR)/top_plan.tcl: $(STAMPS)/plan.sha
+	python3 $(PROJECT_DIR)/flow/top_floorplan.py --lef $(VIEWS)/vru_tile.lef \
+	  --netlist $(TOP_RESULTS)/1_2_yosys.v --kit-lefs $(KIT_LEFS) --out $(TOP_PLAN_DIR)
+
+# Floorplan: tiles, pins, taps, power grid and bands
+FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  FOOTPRINT_TCL MACRO_PLACEMENT_TCL PDN_TCL POST_PDN_TCL ADDITIONAL_LEFS ADDITIONAL_LIBS
+
+$(STAMPS)/floorplan.sha: $(TOP_PLAN_DIR)/top_plan.tcl FORCE
+	$(call update_stamp,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_PLAN_DIR)/top_plan.tcl \
+	  $(VIEWS)/vru_tile.lef $(VIEWS)/vru_tile_slow.lib \
+	  $(addprefix $(SCRIPTS)/,top_pins.tcl top_macros.tcl top_pdn.tcl top_bands.tcl),$(call top_values,$(FLOORPLAN_SETTINGS)))
+
+floorplan: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(ORFS_TOP) do-floorplan
+
+# Placement of the top's own cells
+PLACE_SETTINGS = PRE_GLOBAL_PLACE_SKIP_IO_TCL PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL PLACE_DENSITY \
+  POST_DETAIL_PLACE_TCL GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN ADDITIONAL_LIBS
+
+$(STAMPS)/place.sha: $(TOP_RESULTS)/2_floorplan.odb FORCE
+	$(call update_stamp,$(TOP_RESULTS)/2_floorplan.odb $(VIEWS)/vru_tile_slow.lib \
+	  $(addprefix $(SCRIPTS)/,top_spine.tcl top_scan_enable_keep.tcl top_scan_enable_buffer.tcl top_place_report.tcl), \
+	  $(call top_values,$(PLACE_SETTINGS)))
+
+place: $(TOP_RESULTS)/3_place.odb
+$(TOP_RESULTS)/3_place.odb: $(STAMPS)/place.sha
+	$(ORFS_TOP) do-place
+
+# Timing report and picture of the placed top
+$(STAMPS)/report.sha: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call update_stamp,$(TOP_RESULTS)/3_place.odb $(SCRIPTS)/top_report.tcl,true)
+
+report: $(TOP_REPORTS)/3_top_timing.rpt
+$(TOP_REPORTS)/3_top_timing.rpt: $(STAMPS)/report.sha
+	QT_QPA_PLATFORM=offscreen TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_REPORTS=$(TOP_REPORTS) \
+	  TOP_LIBS="$(slow_LIBS) $(VIEWS)/vru_tile_slow.lib" TOP_LEFS="$(KIT_LEFS) $(VIEWS)/vru_tile.lef" \
+	  TOP_SDC=$(PROJECT_DIR)/constraints/vru_top_flow.sdc TOP_PICTURE=$(TOP_WORK)/vru_top_placed.png \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -threads $(NUM_CORES) -gui -exit $(SCRIPTS)/top_report.tcl 2>&1 | tee $(TOP_LOGS)/3_top_report.log
+
+clean_top:
+	rm -rf $(TOP_WORK)/results/asap7/vru_top/$(FLOW_VARIANT) $(TOP_WORK)/logs/asap7/vru_top/$(FLOW_VARIANT) \
+	  $(TOP_WORK)/reports/asap7/vru_top/$(FLOW_VARIANT) $(TOP_WORK)/objects/asap7/vru_top/$(FLOW_VARIANT) \
+	  $(TOP_PLAN_DIR) $(STAMPS)

@@ -1,0 +1,64 @@
+# Control top flow settings
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TOP_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = vru_top
+export DESIGN_NICKNAME = vru_top
+
+# Sources and constraints
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
+  vru_clock_gate.sv \
+  vru_reset_pipe.sv \
+  vru_regs.sv \
+  vru_result_fifo.sv \
+  vru_sequencer.sv \
+  vru_spine.sv \
+  vru_top.sv)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/vru_top_flow.sdc
+
+# Lane tile, hardened once. Its ports come from the abstract Liberty view.
+export TILE_VIEWS ?= $(PROJECT_DIR)/build/vru_tile/views
+export SYNTH_BLACKBOXES = vru_tile
+export ADDITIONAL_LEFS += $(TILE_VIEWS)/vru_tile.lef
+export ADDITIONAL_LIBS += $(TILE_VIEWS)/vru_tile_slow.lib
+
+# Synthesis at the slow corner, mapped for delay, as for the tile
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA ?= 0
+
+# Floorplan from the plan that flow/top_floorplan.py derives from the tile's abstract
+export TOP_PLAN_DIR = $(WORK_HOME)/plan/$(FLOW_VARIANT)
+export TOP_PLAN = $(TOP_PLAN_DIR)/top_plan.tcl
+-include $(TOP_PLAN_DIR)/top_plan.mk
+export FOOTPRINT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.81
+
+# Power grid: M9 over the whole die with stacked vias onto the tiles' M6
+# straps and the strips' own grid, and the reserved M6 bands
+export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(TOP_SCRIPTS)/top_bands.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_power_rc.tcl
+
+# Routing layers: M7 is the only one over the tiles
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement: spine registers fixed beside the tile pins that they drive
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_spine.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan_enable_keep.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan_enable_buffer.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place_report.tcl
+export PLACE_DENSITY ?= 0.50
+
+# Leave routability mode off: its estimate counts the tiles, where only M7
+# is free, as overflow, and global routing of the placed top had none.
+export GPL_ROUTABILITY_DRIVEN = 0
