@@ -23,9 +23,9 @@ and the plan was fixed as their rows say. A second reading of the plan gave S1 t
      - breaks the latency limit
      - The tile registers no adder input. Port registers beside each tile feed the lane adder, and
        elem_valid is registered at its pin. The latency is 39 edges, and 40 at most for length 0.
-     - bench runs workload (FIGURE latency_cycles) and directed (length 0), on the RTL and on the
+     - bench runs workload (FIGURE latency_cycles) and lengths (length 0), on the RTL and on the
        final netlists
-     - open
+     - passed on the RTL (run function-1); netlists not yet run
    * - R2
      - rst_n drops a command after 6 of its 16 beats. The register file still sends the other 10,
        and they are summed into the next commands.
@@ -33,7 +33,7 @@ and the plan was fixed as their rows say. A second reading of the plan gave S1 t
      - rst_n resets the whole core clock domain, so the register file and the issue logic abandon
        their streams. doc/interface.rst states it.
      - bench run reset_mid
-     - open
+     - passed on the RTL (run function-1); netlists not yet run
    * - R3
      - A one-cycle rst_n pulse reaches the top two cycles before the tiles. Live hop registers take
        stale level-1 sums, a dropped reduction returns a result, and the credit count goes below 0.
@@ -41,7 +41,7 @@ and the plan was fixed as their rows say. A second reading of the plan gave S1 t
      - One reset pipeline of equal depth reaches all clk-domain flip-flops in the top and the
        tiles.
      - bench run reset_pulse
-     - open
+     - passed on the RTL (run function-1); netlists not yet run
    * - R4
      - The ready outputs clear one edge after the reset is sampled, so a command, a beat or an
        AXI4-Lite write is taken at the edge that clears the queues, and the write response never
@@ -50,7 +50,7 @@ and the plan was fixed as their rows say. A second reading of the plan gave S1 t
      - The raw reset pins feed the D input of the ready and valid flip-flops. A transfer at the
        first reset edge is dropped, and the AXI4-Lite master is reset with reg_rst_n.
      - bench run reset_edge, with an access in the first cycle after each reset
-     - open
+     - passed on the RTL (run function-1); netlists not yet run
    * - R5
      - At 14 lanes the tree needs 7 + 4 + 2 + 1 node adds and the scalar add, 15 adds for 14 tiles
        (13 for 12 at 12 lanes).
@@ -59,7 +59,7 @@ and the plan was fixed as their rows say. A second reading of the plan gave S1 t
        bit-exact because x + (-0.0) = x without a flag for every value an add can produce.
      - the reference model's check, at 12, 14 and 16 lanes, that a replaced node gives the same
        result and flags as an add of -0.0, and bench run random at the chosen LANES
-     - open
+     - open: the model check passes, but the RTL elaborates at 16 lanes only
    * - R6
      - In func, scan_en at 0 hides the scan-input hold checks. In shift, scan_en at 1 holds all
        clock gates open, the timer propagates no clock through them, and the gated registers get
@@ -69,7 +69,7 @@ and the plan was fixed as their rows say. A second reading of the plan gave S1 t
        sign-off modes fix it by case analysis.
      - sign-off timing in mode shift at the FF corner, the scan shift simulation through all
        chains
-     - open
+     - open: shift timing and the shift simulation not yet run
    * - R7
      - A 75 um tile holds 3,262 um\ :sup:`2` at 58%. Scan and the growth to the routed tile give
        3,633 to 4,171 um\ :sup:`2`, which is 65 to 74%.
@@ -77,7 +77,7 @@ and the plan was fixed as their rows say. A second reading of the plan gave S1 t
      - Utilization is measured on the routed tile. The side is sized from the placed area of the
        first full pass, about 82 um, and the die is about 770 x 200 um.
      - the floorplan check on the routed tile, utilisation_pct of sign-off
-     - open
+     - open: the tile is not yet routed
    * - S1
      - A short rst_n pulse clears res_valid through the raw pin, but the pipelined reset reaches
        the result FIFO later. A reduction that completes in between loads the FIFO, and res_valid
@@ -86,7 +86,7 @@ and the plan was fixed as their rows say. A second reading of the plan gave S1 t
      - res_valid and the flag event are held low from the first edge that samples rst_n low until
        the pipelined reset has left all flip-flops.
      - bench run reset_pulse
-     - open
+     - passed on the RTL (run function-1); netlists not yet run
    * - S2
      - Software clears FLAGS at the reg_clk edge that takes a new event for the same bit, and the
        new flag is lost.
@@ -94,7 +94,7 @@ and the plan was fixed as their rows say. A second reading of the plan gave S1 t
      - A new event wins over a clear of the same bit, as next = (FLAGS & ~clear) | event.
        doc/interface.rst states it.
      - bench run axi, with a clear aligned to an event
-     - open
+     - passed on the RTL (run function-1)
    * - S3
      - Paths between clk and reg_clk had no allowance for skew between the two clock ports, so a
        skew at integration could break setup or hold across the domains.
@@ -103,7 +103,7 @@ and the plan was fixed as their rows say. A second reading of the plan gave S1 t
        ports. The constraints of the flow and of sign-off add it to the setup and hold uncertainty
        between the two clocks.
      - the constraints, the sign-off timing runs
-     - open
+     - open: the constraints hold the allowance, sign-off timing not yet run
 
 A finding is closed when the test or run named in its row passes on the project's build, and
 its status then names that run. A test that cannot run leaves the finding open. Later work that

@@ -281,8 +281,10 @@ The table gives the outcome wherever two requests meet on one address or resourc
        appears, even one that reaches the result FIFO before the reset does. With CTRL.ENABLE at 1,
        cmd_ready is high again from edge R+4.
    * - A result enters the FIFO at edge X, and rst_n is first sampled low at X+1
-     - The result is dropped. Its flags reach FLAGS when X+1 is a reg_clk edge and are lost
-       otherwise.
+     - The result is dropped, but its flags reach FLAGS. Its flag event was taken at edge X and is
+       held through the cycles after X and X+1 whatever rst_n does, so one of the reg_clk edges X+1
+       and X+2 samples it. A result that would enter the FIFO at edge X+1 or later is dropped with
+       its flags.
    * - rst_n and reg_rst_n are asserted together or overlap
      - Each reset acts on its domain as described above. The order is free.
    * - A flag event arrives while reg_rst_n is low

@@ -309,9 +309,11 @@ Floorplan
 The tile is hardened once and placed LANES times by the top. The tile is square at 58% utilization,
 measured on the routed tile as the area of its cells and taps over its core (the figure
 utilisation_pct of sign-off). Scan, the clock tree, repair and taps add 10 to 25% to the synthesized
-area on this kit. The side is therefore sized from the placed area A of the first full pass, as
-side = sqrt(A / 0.58), and comes to about 82 um at the estimate (3,900 um\ :sup:`2` of placed
-cells and taps).
+area on this kit. The side is therefore sized from the placed area A as side = sqrt(A / 0.58),
+rounded up to whole M6 band periods of 1.92 um. The tile flow takes A from the synthesized area and
+the growth measured to placement. The trial netlist gives a side of 63.36 um, against about 82 um at
+the estimate of 24,000 cells, because the tile synthesizes to fewer cells than estimated (see Size
+and lane count).
 
 Both rows of tiles stand in R0. Columns are numbered 0 to 7 from the west. Column c holds tile
 14-2c in the north row and tile 15-2c in the south row, so each level-1 pair shares a column. Each
@@ -353,9 +355,10 @@ register beside the tile pins that it drives. Channels between tiles are straigh
 wide.
 
 Elements enter on the north edge. Commands, results, AXI4-Lite, the clocks and the resets are on the
-west edge, and scan on the south edge. Eight columns of 82 um and seven channels take about 726 um,
-and with the west region the die is about 770 x 200 um at the estimate. The outline is fixed from
-the measured sizes at RTL freeze.
+west edge, and scan on the south edge. In the trial netlist the die is 574.99 x 155.52 um. It holds
+eight columns of 63.36 um with seven channels of 7.06 um, and the west region of 11.66 um at the
+west end. The row pitch is 69.12 um (36 band periods), the middle channel 5.76 um, the north strip
+5.76 um and the south strip 17.28 um. The outline is fixed from the measured sizes at RTL freeze.
 
 The tile routes on M1 to M6. The top routes its signals on M1 to M7 and carries power on M8 and M9.
 Over a tile the top can route only on M7, which is vertical, so the east-west top routes run in
@@ -427,8 +430,15 @@ the candidates.
 Figures                                Tile         Top          16 lanes    14 lanes    12 lanes
 =====================================  ===========  ===========  ==========  ==========  ==========
 Estimate                               24,000       12,000       396,000     348,000     300,000
-Measured at the first synthesis        see runs/    see runs/    see runs/   see runs/   see runs/
+Synthesized cells, trial netlist       18,594       10,653       308,157     270,969     233,781
+Placed cells, trial netlist            16,481       12,573       276,269     n/a         n/a
 =====================================  ===========  ===========  ==========  ==========  ==========
+
+The measured figures come from the runs tile-place-1 and top-place-1 in runs/. The top's figure
+counts its own cells, port buffers included, and the placed tile's excludes taps. Every candidate
+falls short of 396,000, because the tile synthesizes to about 18,600 cells rather than 24,000.
+Sixteen lanes come nearest, so LANES is 16. The unit is not padded to reach the estimate, and no
+function is cut.
 
 Each tile holds one lane adder and one node adder, and the tree plus the scalar add must fit in the
 node adders. At 12 and 14 lanes the tree has more node positions than tiles:
