@@ -9,9 +9,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "vru_tb",
     "files": [
@@ -24,14 +32,31 @@
       "tb/vru_tb.sv"
     ],
     "instance": "dut.u_tile_0",
-    "data": ["tests/cases"],
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=stress",
+      "+test=tails"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/vru_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/vru_tile/config.mk", "sdc": ["constraints/vru_tile_flow.sdc"]},
-  "goal": {"figure": "bench_issue_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/vru_tile/config.mk",
+    "sdc": [
+      "constraints/vru_tile_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_issue_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -35,7 +35,9 @@
       "+test=reset_mid",
       "+test=reset_pulse",
       "+test=reset_edge",
-      "+test=axi"
+      "+test=axi",
+      "+test=stress",
+      "+test=tails"
     ]
   },
   "spec": "doc/interface.rst",

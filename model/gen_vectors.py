@@ -8,15 +8,21 @@ from pathlib import Path
 
 from vru_model import (
     CANONICAL_NAN,
+    EXPONENT_MAX,
     FLAG_NV,
     FLAG_NX,
     FLAG_OF,
+    FRACTION_BITS,
+    FRACTION_MASK,
+    HIDDEN_BIT,
     NEGATIVE_INFINITY,
     NEGATIVE_ZERO,
     POSITIVE_INFINITY,
     POSITIVE_ZERO,
     SIGN_BIT,
     beat_count,
+    fp_add,
+    is_nan,
     reduce_command,
 )
 
@@ -56,6 +62,17 @@ SPECIAL_VALUES = (
     SMALLEST_SUBNORMAL | SIGN_BIT,
     LARGEST_SUBNORMAL,
     LARGEST_SUBNORMAL | SIGN_BIT,
+)
+
+NAN_OPERANDS = (
+    CANONICAL_NAN,
+    QUIET_NAN_PAYLOAD,
+    NEGATIVE_QUIET_NAN,
+    SIGNALLING_NAN,
+    SIGNALLING_NAN_HIGH,
+    NEGATIVE_SIGNALLING_NAN,
+    0x7FFFFFFFFFFFFFFF,
+    0x7FF7FFFFFFFFFFFF,
 )
 
 GARBAGE_VALUES = (
@@ -288,6 +305,582 @@ def random_set():
     return commands
 
 
+# Stress set operand pairs
+def pack(sign, field, fraction):
+    return (sign << 63) | (field << 52) | (fraction & FRACTION_MASK)
+
+
+def pick_field(rng, low, high):
+    # Favour fields with runs of trailing zeros or ones, which step through the exponent carries
+    choice = rng.random()
+    if choice < 0.5 or high - low < 4:
+        return rng.randint(low, high)
+    zeros = rng.randint(0, 10)
+    field = rng.getrandbits(11) >> zeros << zeros
+    if choice >= 0.75:
+        field |= (1 << zeros) - 1
+    return min(max(field, low), high)
+
+
+def trailing_ones_field(rng, ones):
+    field = (rng.getrandbits(10 - ones) << (ones + 1)) | ((1 << ones) - 1)
+    return min(max(field, 60), 2046)
+
+
+def random_run(rng, length):
+    if length <= 1:
+        return 1
+    return (1 << (length - 1)) | rng.getrandbits(length - 1)
+
+
+def ordered(rng, a, b):
+    return (a, b) if rng.random() < 0.5 else (b, a)
+
+
+def pair_near_cancel(rng):
+    field_b = rng.randint(1, 60) if rng.random() < 0.3 else pick_field(rng, 2, 2045)
+
+    # Equal exponents, cancelling to a difference of the chosen length
+    if rng.random() < 0.5:
+        length = rng.randint(1, 52)
+        difference = random_run(rng, length)
+        significand_b = rng.randint(HIDDEN_BIT, 2 * HIDDEN_BIT - 1 - difference)
+
+        # Put a run of ones above the difference, so that the borrow runs below the first unequal bit
+        run = rng.randint(1, 12)
+        if length + run < FRACTION_BITS and rng.random() < 0.7:
+            significand_b |= ((1 << run) - 1) << length
+            significand_b &= ~(1 << (length + run))
+        significand_a = significand_b + difference
+        if significand_a >> (FRACTION_BITS + 1):
+            return pair_near_cancel(rng)
+        field_a = field_b
+    # Exponents one apart, the larger significand just above a power of two
+    else:
+        difference = random_run(rng, rng.randint(1, 54))
+        low = max(HIDDEN_BIT, 2 * HIDDEN_BIT - difference)
+        high = min(2 * HIDDEN_BIT - 1, 4 * HIDDEN_BIT - 1 - difference)
+        if low > high:
+            return pair_near_cancel(rng)
+        significand_b = rng.randint(low, high)
+        if (significand_b + difference) & 1:
+            significand_b += 1 if significand_b < high else -1
+        if not low <= significand_b <= high:
+            return pair_near_cancel(rng)
+        significand_a = (significand_b + difference) >> 1
+        field_a = field_b + 1
+    sign = rng.getrandbits(1)
+    return ordered(rng, pack(sign, field_a, significand_a), pack(1 - sign, field_b, significand_b))
+
+
+def fraction_with_trailing_zeros(rng, zeros):
+    if zeros >= FRACTION_BITS:
+        return 0
+    return (rng.getrandbits(FRACTION_BITS) >> zeros << zeros) | (1 << zeros)
+
+
+def pair_alignment(rng):
+    zeros = rng.randint(0, FRACTION_BITS)
+    choice = rng.random()
+
+    # Shift the lowest one of the smaller operand across the sticky boundary, or saturate the shifter
+    if choice < 0.5:
+        shift = zeros + rng.randint(1, 7)
+    elif choice < 0.65:
+        shift = (1 << rng.randint(6, 10)) + rng.randint(0, 63)
+    else:
+        shift = rng.randint(0, 70)
+    if rng.random() < 0.8:
+        field_a = pick_field(rng, min(shift + 1, 2046), 2046)
+    else:
+        field_a = rng.randint(1, 2046)
+    field_b = max(field_a - shift, 0)
+    a = pack(rng.getrandbits(1), field_a, rng.getrandbits(FRACTION_BITS))
+    b = pack(rng.getrandbits(1), field_b, fraction_with_trailing_zeros(rng, zeros))
+    return ordered(rng, a, b)
+
+
+def pair_tie_sticky(rng):
+    # Put half an ulp and one lower bit in the smaller operand, so that the lower bit alone decides the rounding
+    shift = rng.randint(2, 53)
+    gap = rng.randint(0, min(7, shift - 1))
+    lowest = shift - 1 - gap
+    if rng.random() < 0.15 and shift < FRACTION_BITS:
+        significand_b = (rng.getrandbits(FRACTION_BITS) >> shift << shift) | (1 << (shift - 1)) | (1 << lowest)
+        significand_b &= FRACTION_MASK
+        field_b = 0
+        field_a = shift
+        units = significand_b >> shift
+    else:
+        significand_b = ((rng.getrandbits(53) | HIDDEN_BIT) >> shift << shift) | (1 << (shift - 1)) | (1 << lowest) | HIDDEN_BIT
+        field_a = pick_field(rng, shift + 1, 2046)
+        field_b = field_a - shift
+        units = significand_b >> shift
+
+    # Make the rounded result even, so that the tie and the lower bit round apart
+    subtract = rng.random() < 0.4
+    if subtract:
+        significand_a = rng.randint(HIDDEN_BIT + units + 2, 2 * HIDDEN_BIT - 1)
+        if (significand_a - units - 1) & 1 == 0:
+            significand_a -= 1
+    else:
+        significand_a = rng.randint(HIDDEN_BIT, 2 * HIDDEN_BIT - 1 - units)
+        if (significand_a + units) & 1:
+            significand_a -= 1
+    sign = rng.getrandbits(1)
+    return ordered(rng, pack(sign, field_a, significand_a), pack(sign ^ subtract, field_b, significand_b))
+
+
+def sticky_sweep_pair(rng, zeros):
+    # Shift the lowest one of the smaller operand, at the given position, just into the sticky bit, below
+    # half an ulp, and make the kept sum even, so that a lost sticky bit turns the rounding around
+    shift = zeros + 4
+    fraction_b = (rng.getrandbits(FRACTION_BITS) >> (zeros + 4) << (zeros + 4)) | (1 << (zeros + 3)) | (1 << zeros)
+    field_a = pick_field(rng, shift + 1, 2046)
+    units = (fraction_b | HIDDEN_BIT) >> shift
+    subtract = rng.getrandbits(1)
+    top = 1 << (FRACTION_BITS - 1)
+    fraction_a = (rng.getrandbits(FRACTION_BITS) | top) if subtract else (rng.getrandbits(FRACTION_BITS) & ~top)
+    fraction_a = (fraction_a & ~1) | (units & 1)
+    sign = rng.getrandbits(1)
+    return pack(sign, field_a, fraction_a), pack(sign ^ subtract, field_a - shift, fraction_b)
+
+
+def pair_rounding_carry(rng):
+    # Round up a fraction that ends in a run of ones, sometimes with one zero inside the run
+    run = rng.randint(0, FRACTION_BITS)
+    fraction = (rng.getrandbits(FRACTION_BITS) >> (run + 1) << (run + 1)) | ((1 << run) - 1)
+    if run > 1 and rng.random() < 0.5:
+        fraction &= ~(1 << rng.randint(0, run - 1))
+    choice = rng.random()
+    if choice < 0.3:
+        field_a = trailing_ones_field(rng, rng.randint(0, 10))
+    elif choice < 0.4:
+        field_a = 2046
+    else:
+        field_a = rng.randint(60, 2046)
+    sign = rng.getrandbits(1)
+    kind = rng.random()
+    if kind < 0.4:
+        b = pack(sign, field_a - 53, 0 if rng.random() < 0.5 else rng.getrandbits(FRACTION_BITS))
+    elif kind < 0.7:
+        b = pack(sign, field_a - rng.randint(52, 56), rng.getrandbits(FRACTION_BITS))
+    elif kind < 0.85:
+        b = pack(sign, field_a, rng.getrandbits(FRACTION_BITS))
+    else:
+        b = pack(1 - sign, field_a - rng.randint(53, 60), rng.getrandbits(FRACTION_BITS))
+    return ordered(rng, pack(sign, field_a, fraction), b)
+
+
+def pair_long_carry(rng):
+    # Carry through the whole fraction into the exponent, past at most one zero
+    field = trailing_ones_field(rng, rng.randint(0, 10))
+    value = (field << FRACTION_BITS) | FRACTION_MASK
+    if rng.random() < 0.8:
+        value &= ~(1 << rng.randint(0, 62))
+    field = value >> FRACTION_BITS & EXPONENT_MAX
+    if not 60 <= field <= 2046:
+        return pair_long_carry(rng)
+    sign = rng.getrandbits(1)
+    if rng.random() < 0.8:
+        b = pack(sign, field - 53, 0 if rng.random() < 0.3 else rng.getrandbits(FRACTION_BITS))
+    else:
+        b = pack(1 - sign, field - rng.randint(54, 58), rng.getrandbits(FRACTION_BITS))
+    return ordered(rng, (sign << 63) | value, b)
+
+
+def pair_complement(rng):
+    # Give the aligned smaller significand the complement of the larger one over a window
+    shift = rng.choice((0, 0, 1, 1, 2, 3, rng.randint(4, 50)))
+    significand_a = rng.getrandbits(FRACTION_BITS) | HIDDEN_BIT
+    low = rng.randint(0, 52)
+    high = rng.randint(low, 53)
+    window = ((1 << high) - 1) ^ ((1 << low) - 1)
+    aligned = ((~significand_a & window) | (rng.getrandbits(53) & ~window)) & ((1 << (53 - shift)) - 1)
+    significand_b = (aligned << shift) | rng.getrandbits(shift) | HIDDEN_BIT if shift else aligned | HIDDEN_BIT
+    field_a = pick_field(rng, shift + 1, 2046)
+    sign = rng.getrandbits(1)
+    return ordered(rng, pack(sign, field_a, significand_a), pack(sign, field_a - shift, significand_b))
+
+
+def pair_exponent_step(rng):
+    zeros = rng.randint(0, 10)
+    sign = rng.getrandbits(1)
+    choice = rng.random()
+
+    # Lose one leading bit in a far subtraction from an exponent with trailing zeros
+    if choice < 0.4:
+        field = max(rng.getrandbits(11) >> zeros << zeros, 3)
+        field = min(field, 2046)
+        a = pack(sign, field, 0 if rng.random() < 0.5 else rng.getrandbits(FRACTION_BITS))
+        field_b = field - rng.randint(2, 60) if field > 62 else rng.randint(0, field - 2)
+        b = pack(1 - sign, field_b, rng.getrandbits(FRACTION_BITS))
+    # Carry out of an add at an exponent with trailing ones
+    elif choice < 0.8:
+        field = min(2046, max(1, (rng.getrandbits(11) >> (zeros + 1) << (zeros + 1)) | ((1 << zeros) - 1)))
+        a = pack(sign, field, rng.getrandbits(FRACTION_BITS) | (1 << 51))
+        b = pack(sign, max(0, field - rng.randint(0, 2)), rng.getrandbits(FRACTION_BITS) | (1 << 51))
+    # Cancel at an exponent with trailing zeros
+    else:
+        field = min(2046, max(1, rng.getrandbits(11) >> zeros << zeros))
+        difference = random_run(rng, rng.randint(1, 52))
+        significand_b = rng.randint(HIDDEN_BIT, 2 * HIDDEN_BIT - 1 - difference)
+        a = pack(sign, field, significand_b + difference)
+        b = pack(1 - sign, field, significand_b)
+    return ordered(rng, a, b)
+
+
+def pair_subnormal(rng):
+    def tiny():
+        choice = rng.random()
+        if choice < 0.6:
+            return pack(rng.getrandbits(1), 0, rng.getrandbits(rng.randint(1, FRACTION_BITS)))
+        if choice < 0.9:
+            return pack(rng.getrandbits(1), rng.randint(1, 3), rng.getrandbits(FRACTION_BITS))
+        return pack(rng.getrandbits(1), rng.randint(4, 60), rng.getrandbits(FRACTION_BITS))
+    return tiny(), tiny()
+
+
+def pair_near_overflow(rng):
+    sign = rng.getrandbits(1)
+    if rng.random() < 0.3:
+        a = pack(sign, 2046, FRACTION_MASK)
+        b = pack(sign, 2046 - 53, rng.choice((0, 0, rng.getrandbits(FRACTION_BITS))))
+        if rng.random() < 0.3:
+            b = pack(sign, 2046 - 54, FRACTION_MASK)
+    else:
+        a = pack(sign, rng.randint(2040, 2046), rng.getrandbits(FRACTION_BITS))
+        b = pack(sign if rng.random() < 0.8 else 1 - sign, rng.randint(1990, 2046), rng.getrandbits(FRACTION_BITS))
+    return ordered(rng, a, b)
+
+
+def pair_random_bits(rng):
+    return rng.getrandbits(64), rng.getrandbits(64)
+
+
+PAIR_CLASSES = (
+    (pair_near_cancel, 26),
+    (pair_alignment, 12),
+    (pair_tie_sticky, 18),
+    (pair_rounding_carry, 8),
+    (pair_long_carry, 12),
+    (pair_complement, 8),
+    (pair_exponent_step, 8),
+    (pair_subnormal, 6),
+    (pair_near_overflow, 2),
+    (pair_random_bits, 2),
+)
+
+PAIR_MAKERS = [maker for maker, weight in PAIR_CLASSES for _ in range(weight)]
+
+
+def is_finite(bits):
+    return bits >> FRACTION_BITS & EXPONENT_MAX != EXPONENT_MAX
+
+
+def finite_pair(rng):
+    # Draw until the sum is finite, so that it can be cancelled
+    while True:
+        a, b = rng.choice(PAIR_MAKERS)(rng)
+        if is_finite(a) and is_finite(b) and is_finite(fp_add(a, b)[0]):
+            return a, b
+
+
+def pair_source(rng):
+    # Sweep the sticky boundary over every position in both operand orders, then draw from the classes
+    for zeros in range(FRACTION_BITS - 3):
+        while True:
+            big, small = sticky_sweep_pair(rng, zeros)
+            if is_finite(fp_add(big, small)[0]):
+                break
+        yield big, small
+        yield small, big
+    while True:
+        yield finite_pair(rng)
+
+
+def exact_split(rng, total):
+    # Split a finite value into two operands whose sum is exactly that value
+    if total == NEGATIVE_ZERO:
+        return NEGATIVE_ZERO, NEGATIVE_ZERO
+    if total == POSITIVE_ZERO:
+        value = finite_pair(rng)[0]
+        return ordered(rng, value, negate(value))
+    field = total >> FRACTION_BITS & EXPONENT_MAX
+    for _ in range(20):
+        # Share the leading bits, so that the parts cancel down to their difference
+        if rng.random() < 0.6:
+            kept = rng.randint(0, FRACTION_BITS)
+            part = (total >> kept << kept) | rng.getrandbits(kept) if kept else total
+            if field > 1 and rng.random() < 0.3:
+                part -= 1 << FRACTION_BITS
+        # Or take off a small part on the grid of the total, so that the sum aligns without loss
+        else:
+            shift = rng.randint(1, FRACTION_BITS)
+            small_field = field - shift
+            if small_field < 1:
+                continue
+            zeros = rng.randint(shift, FRACTION_BITS)
+            part = pack(rng.getrandbits(1), small_field, fraction_with_trailing_zeros(rng, zeros))
+        difference, flags = fp_add(total, negate(part))
+        if flags == 0 and is_finite(part) and fp_add(part, difference) == (total, 0):
+            return ordered(rng, part, difference)
+    return total, NEGATIVE_ZERO
+
+
+# Stress set commands
+ALL_LANES = (1 << LANES) - 1
+TREE_LEVELS = 4
+LANE_STRESS_COMMANDS = 100
+LANE_STRESS_BEATS = 24
+NODE_STRESS_COMMANDS = 500
+SCALAR_STRESS_COMMANDS = 200
+SPLIT_RATE = 0.6
+
+
+def explicit_command(tag, length, scalar, rows, masks=None):
+    if masks is None:
+        masks = [ALL_LANES] * len(rows)
+    beats = [(mask, list(row)) for mask, row in zip(masks, rows)]
+    return {"length": length, "tag": tag & 0xFF, "scalar": scalar, "beats": beats, "expected": None}
+
+
+def node_host(level, index):
+    # Tile that holds node (level, index), with the scalar add as level 5
+    hosts = {1: [0, 2, 4, 6, 8, 10, 12, 14], 2: [1, 5, 7, 13], 3: [3, 11], 4: [9], 5: [15]}
+    return hosts[level][index]
+
+
+def place(rng, row, value, level, index, split_rate):
+    # Make node (level, index) produce value, level 0 being the lane sum
+    if level == 0:
+        row[index] = value
+        return
+    if is_finite(value) and rng.random() < split_rate:
+        left, right = exact_split(rng, value)
+    elif rng.random() < 0.5:
+        left, right = value, NEGATIVE_ZERO
+    else:
+        left, right = NEGATIVE_ZERO, value
+    place(rng, row, left, level - 1, 2 * index, split_rate)
+    place(rng, row, right, level - 1, 2 * index + 1, split_rate)
+
+
+def association_probe(tag):
+    # Make every lane's sum depend on which accumulator each of its three beats enters. Even lanes give
+    # 2^53 and odd lanes -(2^53 + 2) in the fixed order, and other values in any other order.
+    big = encode(2.0 ** 53)
+    one = encode(1.0)
+    rows = [[NEGATIVE_ZERO] * LANES for _ in range(3)]
+    for lane in range(0, LANES, 2):
+        for beat, (even, odd) in enumerate(((big, negate(one)), (one, negate(one)), (one, negate(big)))):
+            rows[beat][lane] = even
+            rows[beat][lane + 1] = odd
+    return explicit_command(tag, 3 * LANES, NEGATIVE_ZERO, rows)
+
+
+def lane_stress_command(rngs, sources, garbage_rng, tag, extra):
+    beats = LANE_STRESS_BEATS + 4 + extra
+    rows = [[NEGATIVE_ZERO] * LANES for _ in range(beats)]
+    masks = [ALL_LANES] * beats
+
+    # Give each accumulator a value, a second one that meets it, and the negated sum that clears it
+    for lane in range(LANES):
+        rng = rngs[lane]
+        for slot in range(4):
+            accumulator = NEGATIVE_ZERO
+            for first in range(slot, LANE_STRESS_BEATS - 8, 12):
+                a, b = next(sources[lane])
+                rows[first][lane] = b
+                accumulator = fp_add(accumulator, b)[0]
+                rows[first + 4][lane] = a
+                accumulator = fp_add(a, accumulator)[0]
+                rows[first + 8][lane] = negate(accumulator)
+                accumulator = fp_add(negate(accumulator), accumulator)[0]
+
+        # End with opposite values in accumulators 0 and 1, and in 2 and 3, which the fold cancels
+        for slot in (0, 2):
+            value = finite_pair(rng)[0]
+            rows[LANE_STRESS_BEATS + slot][lane] = value
+            rows[LANE_STRESS_BEATS + slot + 1][lane] = negate(value)
+
+    # Fill the extra beats with masked garbage and end inside the last beat
+    length = beats * LANES
+    if extra:
+        for beat in range(LANE_STRESS_BEATS + 4, beats):
+            rows[beat] = [garbage_value(garbage_rng) for _ in range(LANES)]
+            masks[beat] = 0
+        length -= garbage_rng.randint(0, LANES - 1)
+        masks[-1] = garbage_rng.getrandbits(LANES) & ~((1 << (length - (beats - 1) * LANES)) - 1)
+    return explicit_command(tag, length, NEGATIVE_ZERO, rows, masks)
+
+
+def node_stress_command(rngs, sources, split_rng, tag, level, phase):
+    row = [NEGATIVE_ZERO] * LANES
+    nodes = LANES >> level
+    scalar = NEGATIVE_ZERO
+
+    # Pair each chosen add with one that cancels it exactly at the next level, either the negated
+    # operands in the other order or an exact split of the negated sum
+    if level < TREE_LEVELS:
+        for pair in range(nodes // 2):
+            chosen = 2 * pair + (phase & 1)
+            partner = 2 * pair + 1 - (phase & 1)
+            a, b = next(sources[node_host(level, chosen)])
+            total = fp_add(a, b)[0]
+            if phase & 2:
+                c, d = negate(b), negate(a)
+            else:
+                c, d = exact_split(rngs[node_host(level, partner)], negate(total))
+            for index, (left, right) in ((chosen, (a, b)), (partner, (c, d))):
+                place(split_rng, row, left, level - 1, 2 * index, SPLIT_RATE)
+                place(split_rng, row, right, level - 1, 2 * index + 1, SPLIT_RATE)
+
+    # Root add, and a scalar that leaves an exact difference
+    else:
+        a, b = next(sources[node_host(level, 0)])
+        place(split_rng, row, a, level - 1, 0, SPLIT_RATE)
+        place(split_rng, row, b, level - 1, 1, SPLIT_RATE)
+        total = fp_add(a, b)[0]
+        part, _ = exact_split(rngs[node_host(level + 1, 0)], total)
+        scalar = negate(part)
+    return explicit_command(tag, LANES, scalar, [row])
+
+
+def scalar_stress_command(sources, split_rng, tag):
+    row = [NEGATIVE_ZERO] * LANES
+    total, scalar = next(sources[node_host(5, 0)])
+    place(split_rng, row, total, TREE_LEVELS, 0, SPLIT_RATE)
+    return explicit_command(tag, LANES, scalar, [row])
+
+
+# Stress set single adds
+def special_pair(rng):
+    # Give one add a special operand, an overflow or an inexact sum, which no other add of the command has
+    choice = rng.random()
+    infinity = POSITIVE_INFINITY | rng.getrandbits(1) << 63
+    if choice < 0.3:
+        return ordered(rng, rng.choice(NAN_OPERANDS) ^ (rng.getrandbits(1) << 63), rng.choice(
+            (finite_pair(rng)[0], infinity, POSITIVE_ZERO, NEGATIVE_ZERO, rng.choice(NAN_OPERANDS))))
+    if choice < 0.6:
+        return ordered(rng, infinity, rng.choice((finite_pair(rng)[0], negate(infinity), infinity, POSITIVE_ZERO,
+                                                  NEGATIVE_ZERO, LARGEST_FINITE | (infinity & SIGN_BIT))))
+    if choice < 0.7:
+        sign = rng.getrandbits(1)
+        return pack(sign, 2046, rng.getrandbits(FRACTION_BITS)), pack(sign, 2046, rng.getrandbits(FRACTION_BITS))
+    if choice < 0.8:
+        return pair_near_overflow(rng)
+    while True:
+        a, b = finite_pair(rng)
+        if fp_add(a, b)[1] == FLAG_NX:
+            return a, b
+
+
+def lane_single_command(rng, garbage_rng, tag, lane):
+    a, b = special_pair(rng)
+    beats = rng.choice((2, 5, rng.randint(1, 8)))
+    rows = [[NEGATIVE_ZERO] * LANES for _ in range(beats)]
+    masks = [ALL_LANES] * beats
+
+    # Leave the other lanes at -0.0 or masked garbage
+    for beat in range(beats):
+        for other in range(LANES):
+            if other != lane and garbage_rng.random() < 0.5:
+                rows[beat][other] = garbage_value(garbage_rng)
+                masks[beat] &= ~(1 << other)
+
+    # Meet in the fold after two beats, in an accumulator after five, or anywhere in between
+    if beats == 1:
+        rows[0][lane] = a
+    else:
+        first, second = (0, 4) if beats == 5 else sorted(rng.sample(range(beats), 2))
+        rows[first][lane] = b
+        rows[second][lane] = a
+    return explicit_command(tag, beats * LANES, NEGATIVE_ZERO, rows, masks)
+
+
+def canonical(bits):
+    return CANONICAL_NAN if is_nan(bits) else bits
+
+
+def node_single_command(rng, tag, level, index):
+    row = [NEGATIVE_ZERO] * LANES
+    a, b = special_pair(rng)
+    scalar = NEGATIVE_ZERO
+
+    # Tree operands are adder outputs, so only the scalar can be a signalling NaN
+    if level == 5:
+        place(rng, row, canonical(a), TREE_LEVELS, 0, 0.0)
+        scalar = b
+    else:
+        place(rng, row, canonical(a), level - 1, 2 * index, 0.0)
+        place(rng, row, canonical(b), level - 1, 2 * index + 1, 0.0)
+    return explicit_command(tag, LANES, scalar, [row])
+
+
+def stress_set():
+    garbage_rng = random.Random(1607)
+    split_rng = random.Random(1608)
+    lane_rngs = [random.Random(1700 + lane) for lane in range(LANES)]
+    node_rngs = [random.Random(1800 + tile) for tile in range(LANES)]
+    lane_sources = [pair_source(rng) for rng in lane_rngs]
+    node_sources = [pair_source(rng) for rng in node_rngs]
+    commands = [association_probe(0)]
+
+    # Lane adders
+    for index in range(LANE_STRESS_COMMANDS):
+        extra = index % 4
+        commands.append(lane_stress_command(lane_rngs, lane_sources, garbage_rng, len(commands), extra))
+
+    # Node adders, level by level, then the scalar add
+    for index in range(NODE_STRESS_COMMANDS):
+        for level in range(1, TREE_LEVELS + 1):
+            commands.append(node_stress_command(node_rngs, node_sources, split_rng, len(commands), level, index))
+    for _ in range(SCALAR_STRESS_COMMANDS):
+        commands.append(scalar_stress_command(node_sources, split_rng, len(commands)))
+
+    # Special operands and flags, one add at a time
+    for _ in range(4):
+        for lane in range(LANES):
+            commands.append(lane_single_command(lane_rngs[lane], garbage_rng, len(commands), lane))
+        for level in range(1, 6):
+            for index in range(max(LANES >> level, 1)):
+                commands.append(node_single_command(node_rngs[node_host(level, index)], len(commands), level, index))
+    return commands
+
+
+# Tails set
+def tails_set():
+    rng = random.Random(1609)
+    commands = []
+    for beats_before in range(3):
+        for tail in range(1, LANES + 1):
+            length = beats_before * LANES + tail
+            masked = (tail + beats_before) % 3 == 0
+            rows = []
+            masks = []
+
+            # Integers keep every sum exact, so a lost element or a taken tail lane changes the result
+            for start in range(0, beat_count(length, LANES) * LANES, LANES):
+                row = []
+                mask = 0
+                for lane in range(LANES):
+                    index = start + lane
+                    if index >= length:
+                        row.append(garbage_value(rng))
+                        mask |= 1 << lane
+                    elif masked and rng.random() < 0.3:
+                        row.append(garbage_value(rng))
+                    else:
+                        row.append(encode(float(rng.choice((-1, 1)) * rng.randint(1, 1 << 20))))
+                        mask |= 1 << lane
+                rows.append(row)
+                masks.append(mask)
+            scalar = encode(float(rng.randint(-1000, 1000)))
+            commands.append(explicit_command(0x60 + len(commands), length, scalar, rows, masks))
+    return commands
+
+
 # File lines
 def command_line(length, tag, scalar):
     return f"{length:04x}{tag:02x}{0:010x}{scalar:016x}"
@@ -345,6 +938,8 @@ def build_sets():
         "directed": directed_set(),
         "random": random_set(),
         "flags": flags_set(),
+        "stress": stress_set(),
+        "tails": tails_set(),
     }
 
 

@@ -274,6 +274,9 @@ module vru_tb;
   int axi_aw_edge = -1;
   int axi_w_edge = -1;
   int axi_ar_edge = -1;
+  bit address_pending = 1'b0;
+  bit data_pending = 1'b0;
+  bit read_pending = 1'b0;
 
   // Access requests to the master process
   bit access_write = 1'b0;
@@ -769,6 +772,9 @@ module vru_tb;
       write_response_hold = 1'b0;
       read_response_hold = 1'b0;
       previous_bvalid = 1'b0;
+      address_pending = 1'b0;
+      data_pending = 1'b0;
+      read_pending = 1'b0;
       return;
     end
 
@@ -781,6 +787,16 @@ module vru_tb;
       if (!(sampled_awready && sampled_wready && sampled_arready)) begin
         fail("the AXI4-Lite readies are not all high two reg_clk edges after the reset ends");
       end
+    end
+
+    // Each ready is low while its channel holds a request or owes a response, and high otherwise
+    if (judging && edge_count >= register_reset_last_edge + REGISTER_QUIET_EDGES + 2) begin
+      if (sampled_awready && address_pending) fail("s_axi_awready is high while a write address is held or its response is pending");
+      if (!sampled_awready && !address_pending) fail("s_axi_awready is low with no write address held and no response pending");
+      if (sampled_wready && data_pending) fail("s_axi_wready is high while write data is held or its response is pending");
+      if (!sampled_wready && !data_pending) fail("s_axi_wready is low with no write data held and no response pending");
+      if (sampled_arready && read_pending) fail("s_axi_arready is high while a read response is pending");
+      if (!sampled_arready && !read_pending) fail("s_axi_arready is low with no read response pending");
     end
 
     // Responses held until their handshakes
@@ -847,10 +863,19 @@ module vru_tb;
     held_rresp = sampled_rresp;
 
     // Requests
+    if (response_handshake) begin
+      address_pending = 1'b0;
+      data_pending = 1'b0;
+    end
+    if (read_data_handshake) begin
+      read_pending = 1'b0;
+    end
     if (address_handshake) begin
+      address_pending = 1'b1;
       write_addresses.push_back(s_axi_awaddr);
     end
     if (data_handshake) begin
+      data_pending = 1'b1;
       write_payloads.push_back({s_axi_wstrb, s_axi_wdata});
     end
     while (write_addresses.size() > 0 && write_payloads.size() > 0) begin
@@ -862,6 +887,7 @@ module vru_tb;
       writes_held.push_back(write);
     end
     if (read_handshake) begin
+      read_pending = 1'b1;
       read.address = s_axi_araddr;
       read.handshake_edge = edge_count;
       reads_held.push_back(read);
@@ -1806,6 +1832,77 @@ module vru_tb;
     if (coincide == 0) fail("axi: no sweep point put the clear on the edge of the flag event");
   endtask
 
+  // Offer W and AW of a second write while the first write's response waits for s_axi_bready
+  task automatic axi_write_behind_response();
+    int waited;
+    int response_edge;
+    register_cycle();
+    s_axi_awaddr = ADDRESS_CTRL;
+    s_axi_wdata = CTRL_IE_NX;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    waited = 0;
+    while (!(s_axi_awready && s_axi_wready)) begin
+      register_cycle();
+      waited++;
+      if (waited > 50) abort("axi: the first write was never taken");
+    end
+    register_cycle();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    waited = 0;
+    while (!s_axi_bvalid) begin
+      register_cycle();
+      waited++;
+      if (waited > 50) abort("axi: no response to the first write");
+    end
+
+    // W first, AW two reg_clk cycles later, both refused while the response waits
+    s_axi_wdata = CTRL_IE_OF;
+    s_axi_wvalid = 1'b1;
+    for (int cycle = 0; cycle < 6; cycle++) begin
+      if (cycle == 2) begin
+        s_axi_awaddr = ADDRESS_CTRL;
+        s_axi_awvalid = 1'b1;
+      end
+      if (s_axi_wready) fail("axi: s_axi_wready is high while the previous write response is pending");
+      if (s_axi_awready) fail("axi: s_axi_awready is high while the previous write response is pending");
+      if (!s_axi_bvalid) fail("axi: s_axi_bvalid fell before the response handshake");
+      register_cycle();
+    end
+
+    // Take the response; the held W and AW go at the next reg_clk edge
+    s_axi_bready = 1'b1;
+    response_edge = edge_count + 1;
+    register_cycle();
+    s_axi_bready = 1'b0;
+    if (!(s_axi_awready && s_axi_wready)) begin
+      fail("axi: s_axi_awready and s_axi_wready are not high in the cycle after the response handshake");
+    end
+    while (!(s_axi_awready && s_axi_wready)) begin
+      register_cycle();
+      if (edge_count > response_edge + 50) abort("axi: the second write was never taken");
+    end
+    note($sformatf("axi: W and AW offered while a write response waited were taken at edge %0d, after the response handshake at edge %0d",
+                   edge_count + 1, response_edge));
+    register_cycle();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b1;
+    waited = 0;
+    while (!s_axi_bvalid) begin
+      register_cycle();
+      waited++;
+      if (waited > 50) abort("axi: no response to the second write");
+    end
+    if (s_axi_bresp != OKAY) fail("axi: the second write did not respond OKAY");
+    register_cycle();
+    s_axi_bready = 1'b0;
+    expect_register(ADDRESS_CTRL, CTRL_IE_OF, "axi: CTRL after the write offered behind a pending response");
+  endtask
+
   // Registers, channels, interrupts and the enable
   task automatic test_axi();
     int flags_first;
@@ -1898,6 +1995,7 @@ module vru_tb;
       fail($sformatf("axi: CTRL reads %08h after a held response, expected %08h", access_read_data, CTRL_IE_NV));
     end
     note("axi: write response and read data held for 5 reg_clk cycles");
+    axi_write_behind_response();
 
     // Read and write of one register at the same edge
     write_register(ADDRESS_CTRL, CTRL_ENABLE);
@@ -1991,6 +2089,47 @@ module vru_tb;
     flag_clear_sweep(index);
   endtask
 
+  // Chosen operand pairs in every lane and node adder, each checked through an exact cancellation
+  task automatic test_stress();
+    int first;
+    int count;
+    int start;
+    first = set_first["stress"];
+    count = set_count["stress"];
+    start_run(1'b1);
+    note($sformatf("stress: %0d commands back to back from the first cycle after reset, res_ready high", count));
+    for (int i = 0; i < count; i++) send(first + i);
+    start = edge_count;
+    while (!traffic_done()) begin
+      cycles(2000);
+      note($sformatf("stress: %0d of %0d results checked", results_received, count));
+      if (edge_count - start > 40 * count + 1000) abort("stress: not done in time");
+    end
+    if (results_received != count) fail($sformatf("%0d results correct out of %0d", results_received, count));
+    expect_flags(result_flags_seen, "stress: FLAGS holds the OR of the result flags");
+  endtask
+
+  // Every tail length, first back to back and then with bubbles and back-pressure
+  task automatic test_tails();
+    int first;
+    int count;
+    first = set_first["tails"];
+    count = set_count["tails"];
+    start_run(1'b1);
+    note($sformatf("tails: %0d commands of 1 to 48 elements back to back, res_ready high", count));
+    for (int i = 0; i < count; i++) send(first + i);
+    wait_done(40 * count + 1000, "tails");
+    note("tails: again with 50% bubbles, command gaps up to 4 cycles and back-pressure");
+    bubble_percent = 50;
+    command_gap_max = 4;
+    ready_mode = READY_RANDOM;
+    for (int i = 0; i < count; i++) send(first + i);
+    wait_done(200 * count + 20000, "tails");
+    ready_mode = READY_HIGH;
+    if (results_received != 2 * count) fail($sformatf("%0d results correct out of %0d", results_received, 2 * count));
+    expect_flags(result_flags_seen, "tails: FLAGS holds the OR of the result flags");
+  endtask
+
   // End of the run after an abort
   initial begin
     wait (stop_requested);
@@ -2014,12 +2153,14 @@ module vru_tb;
       "lengths": set_names = '{"lengths"};
       "directed": set_names = '{"directed"};
       "axi": set_names = '{"flags", "workload"};
+      "stress": set_names = '{"stress"};
+      "tails": set_names = '{"tails"};
       default: set_names = '{"workload", "random"};
     endcase
     foreach (set_names[i]) load_set(set_names[i]);
 
     case (test_name)
-      "workload", "random", "lengths", "directed", "reset_mid", "reset_pulse", "reset_edge", "axi": setup_done = 1'b1;
+      "workload", "random", "lengths", "directed", "reset_mid", "reset_pulse", "reset_edge", "axi", "stress", "tails": setup_done = 1'b1;
       default: abort({"unknown test '", test_name, "'"});
     endcase
   end
@@ -2092,6 +2233,24 @@ module vru_tb;
     wait (setup_done);
     if (test_name == "axi") begin
       test_axi();
+      cycles(20);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "stress") begin
+      test_stress();
+      cycles(20);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "tails") begin
+      test_tails();
       cycles(20);
       finish_run();
     end
