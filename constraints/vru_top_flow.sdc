@@ -79,9 +79,10 @@ set_input_delay {*}$register -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$register -max 890 [get_ports {scan_out[8]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[8]}]
 
-# Time scan_en's setup over eleven core cycles and keep its hold check at the
-# launch edge. The flow leaves scan_en free for hold repair, but in sign-off it
-# is held at 0 in func and its clocks run at 10 ns in shift, so no path from it
-# is ever timed at 889 ps.
-set_multicycle_path -setup 11 -from [get_ports scan_en]
-set_multicycle_path -hold 10 -from [get_ports scan_en]
+# Time scan_en's setup over eleven cycles of the capturing clock and keep its
+# hold check at the launch edge. The flow leaves scan_en free for hold repair,
+# but in sign-off it is held at 0 in func and its clocks run at 10 ns in shift,
+# so no path from it is ever timed at 889 ps. The hold shift counts capture
+# cycles too, or the reg_clk flops would get a check 8.9 ns after launch.
+set_multicycle_path -setup -end 11 -from [get_ports scan_en]
+set_multicycle_path -hold -end 10 -from [get_ports scan_en]

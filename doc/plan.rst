@@ -434,7 +434,7 @@ Synthesized cells, trial netlist       18,594       10,653       308,157     270
 Placed cells, trial netlist            16,481       12,573       276,269     n/a         n/a
 =====================================  ===========  ===========  ==========  ==========  ==========
 
-The measured figures come from the runs tile-place-1 and top-place-1 in runs/. The top's figure
+The measured figures and the choice are recorded in the run lanes-1 in runs/. The top's figure
 counts its own cells, port buffers included, and the placed tile's excludes taps. Every candidate
 falls short of 396,000, because the tile synthesizes to about 18,600 cells rather than 24,000.
 Sixteen lanes come nearest, so LANES is 16. The unit is not padded to reach the estimate, and no

@@ -15,8 +15,10 @@ proc stage_data_pins {adder stage} {
   return $pins
 }
 
-# Tabulate the worst setup path into each stage of both adders
-proc report_adder_stages {table_file paths_file} {
+# Tabulate the worst setup path into each stage of both adders, at the
+# named corner where the session has several
+proc report_adder_stages {table_file paths_file {corner {}}} {
+  set scenes [expr {$corner ne "" ? [list -scenes $corner] : {}}]
   set stage_names {1 alignment 2 add 3 normalization 4 rounding}
   set table [open $table_file w]
   puts $table [format "%-5s %-5s %-14s %9s %9s  %s" adder stage name slack arrival "startpoint -> endpoint"]
@@ -30,7 +32,7 @@ proc report_adder_stages {table_file paths_file} {
         puts $table [format "%-5s %-5s %-14s %9s" $adder $stage $name "none"]
         continue
       }
-      set path [find_timing_paths -to $pins -path_delay max -group_path_count 1]
+      set path [find_timing_paths -to $pins -path_delay max -group_path_count 1 {*}$scenes]
       set slack [get_property $path slack]
       set arrival [sta::time_sta_ui [$path data_arrival_time]]
       lappend arrivals $arrival
@@ -39,7 +41,7 @@ proc report_adder_stages {table_file paths_file} {
       puts $table [format "%-5s %-5s %-14s %9.1f %9.1f  %s -> %s" $adder $stage $name $slack $arrival $start $end]
 
       # Keep the full path for the diagnosis
-      report_checks -to $pins -path_delay max -fields {fanout cap slew} -digits 1 >> $paths_file
+      report_checks -to $pins -path_delay max {*}$scenes -fields {fanout cap slew} -digits 1 >> $paths_file
     }
 
     # Spread of the four stages' worst arrivals

@@ -48,3 +48,31 @@ export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/place_check.tcl
 export PLACE_DENSITY ?= 0.60
 export POST_RESIZE_TCL = $(TILE_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_SCRIPTS)/place_report.tcl
+
+# Timing at the slow and the fast corner from the clock tree on, with
+# margins for the parasitics after routing and for flat hold timing at the
+# top, which reads a few ps worse than the tile alone. ORFS's step names
+# (do-4_1_cts and later) select them, so that synthesis and placement keep
+# the slow corner alone.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+ifneq ($(filter do-4_% do-5_% do-6_%,$(MAKECMDGOALS)),)
+export CORNERS = slow fast
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 12
+endif
+
+# Clock tree, with clusters within the fanout limit of 24 sinks. Timing is
+# repaired after the flow constraints are read again with the tree built.
+export PRE_CTS_TCL = $(TILE_SCRIPTS)/cts_wires.tcl
+export CTS_CLUSTER_SIZE = 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_SCRIPTS)/cts_repair.tcl
+
+# Global route report
+export POST_GLOBAL_ROUTE_TCL = $(TILE_SCRIPTS)/route_report.tcl
+
+# Final report on extracted parasitics, after a check that no wire lies in
+# a reserved band
+export PRE_FINAL_REPORT_TCL = $(TILE_SCRIPTS)/band_check.tcl
+export POST_FINAL_REPORT_TCL = $(TILE_SCRIPTS)/tile_final_report.tcl

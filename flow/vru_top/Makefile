@@ -31,8 +31,9 @@ TILE_RESULTS = $(PROJECT_DIR)/build/vru_tile/results/asap7/vru_tile/$(TILE_VARIA
 # Tile database: the stage that the tile flow wrote last. A later stage left
 # from an earlier run is older than the stage before it, so it is passed over.
 TILE_ODB ?= $(firstword $(shell ls -t $(wildcard $(addprefix $(TILE_RESULTS)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb)) 2>/dev/null))
-TILE_SPEF = $(if $(filter 6_final.odb,$(notdir $(TILE_ODB))),$(wildcard $(TILE_RESULTS)/6_final.spef))
+TILE_SPEF ?= $(if $(filter 6_final.odb,$(notdir $(TILE_ODB))),$(wildcard $(TILE_RESULTS)/6_final.spef))
 TILE_SDC = $(PROJECT_DIR)/constraints/vru_tile_flow.sdc
+TILE_GDS ?= $(TILE_RESULTS)/6_final.gds
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(NUM_CORES) DESIGN_CONFIG=$(TOP_CONFIG)
@@ -60,7 +61,7 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $@) changed"; fi
 endef
 
-.PHONY: all views lef libs synth plan floorplan place report clean_top FORCE
+.PHONY: all views lef libs synth plan floorplan place report cts grt route final gds picture clean_top FORCE
 all: views place report
 
 # Tile abstract views
@@ -120,13 +121,13 @@ $(TOP_PLAN_DIR)/top_plan.tcl: $(STAMPS)/plan.sha
 	  --netlist $(TOP_RESULTS)/1_2_yosys.v --kit-lefs $(KIT_LEFS) --out $(TOP_PLAN_DIR)
 
 # Floorplan: tiles, pins, taps, power grid and bands
-FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+FLOORPLAN_SETTINGS = POST_FLOORPLAN_TCL DIE_AREA CORE_AREA MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   FOOTPRINT_TCL MACRO_PLACEMENT_TCL PDN_TCL POST_PDN_TCL ADDITIONAL_LEFS ADDITIONAL_LIBS
 
 $(STAMPS)/floorplan.sha: $(TOP_PLAN_DIR)/top_plan.tcl FORCE
 	$(call update_stamp,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_PLAN_DIR)/top_plan.tcl \
 	  $(VIEWS)/vru_tile.lef $(VIEWS)/vru_tile_slow.lib \
-	  $(addprefix $(SCRIPTS)/,top_pins.tcl top_macros.tcl top_pdn.tcl top_bands.tcl),$(call top_values,$(FLOORPLAN_SETTINGS)))
+	  $(addprefix $(SCRIPTS)/,top_scan_replace.tcl top_pins.tcl top_macros.tcl top_pdn.tcl top_bands.tcl),$(call top_values,$(FLOORPLAN_SETTINGS)))
 
 floorplan: $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
@@ -138,7 +139,7 @@ PLACE_SETTINGS = PRE_GLOBAL_PLACE_SKIP_IO_TCL PRE_GLOBAL_PLACE_TCL POST_GLOBAL_P
 
 $(STAMPS)/place.sha: $(TOP_RESULTS)/2_floorplan.odb FORCE
 	$(call update_stamp,$(TOP_RESULTS)/2_floorplan.odb $(VIEWS)/vru_tile_slow.lib \
-	  $(addprefix $(SCRIPTS)/,top_spine.tcl top_scan_enable_keep.tcl top_scan_enable_buffer.tcl top_place_report.tcl), \
+	  $(addprefix $(SCRIPTS)/,top_spine.tcl top_scan_enable_keep.tcl top_scan_enable_buffer.tcl top_scan_stitch.tcl top_place_report.tcl), \
 	  $(call top_values,$(PLACE_SETTINGS)))
 
 place: $(TOP_RESULTS)/3_place.odb
@@ -156,6 +157,64 @@ $(TOP_REPORTS)/3_top_timing.rpt: $(STAMPS)/report.sha
 	  TOP_SDC=$(PROJECT_DIR)/constraints/vru_top_flow.sdc TOP_PICTURE=$(TOP_WORK)/vru_top_placed.png \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_init -threads $(NUM_CORES) -gui -exit $(SCRIPTS)/top_report.tcl 2>&1 | tee $(TOP_LOGS)/3_top_report.log
+
+# Clock tree and timing repair at both corners
+CTS_SETTINGS = PRE_CTS_TCL CTS_CLUSTER_SIZE SKIP_CTS_REPAIR_TIMING POST_CTS_TCL TOP_FLOW_SDC SLOW_LIB_FILES FAST_LIB_FILES
+
+$(STAMPS)/cts.sha: $(TOP_RESULTS)/3_place.odb $(VIEWS)/vru_tile_fast.lib FORCE
+	$(call update_stamp,$(TOP_RESULTS)/3_place.odb $(VIEWS)/vru_tile_slow.lib $(VIEWS)/vru_tile_fast.lib \
+	  $(PROJECT_DIR)/constraints/vru_top_flow.sdc \
+	  $(addprefix $(SCRIPTS)/,top_cts_wires.tcl top_cts_repair.tcl top_clock_balance.tcl top_clock_report.tcl),$(call top_values,$(CTS_SETTINGS)))
+
+cts: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(ORFS_TOP) do-4_1_cts do-4_cts
+
+# Global route on M2 to M7, with timing repair on its parasitics
+GRT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL FASTROUTE_TCL
+
+$(STAMPS)/grt.sha: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call update_stamp,$(TOP_RESULTS)/4_cts.odb $(addprefix $(SCRIPTS)/,top_route_setup.tcl top_route_report.tcl top_clock_report.tcl), \
+	  $(call top_values,$(GRT_SETTINGS)))
+
+grt: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(ORFS_TOP) do-5_1_grt
+
+# Detailed route and filler cells
+ROUTE_SETTINGS = DETAILED_ROUTE_ARGS PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL
+
+$(STAMPS)/route.sha: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	$(call update_stamp,$(TOP_RESULTS)/5_1_grt.odb,$(call top_values,$(ROUTE_SETTINGS)))
+
+route: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	$(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill and the final report on extracted parasitics
+$(STAMPS)/final.sha: $(TOP_RESULTS)/5_route.odb FORCE
+	$(call update_stamp,$(TOP_RESULTS)/5_route.odb $(addprefix $(SCRIPTS)/,top_power_rc.tcl top_final_report.tcl top_clock_report.tcl), \
+	  $(call top_values,PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL))
+
+final: $(TOP_RESULTS)/6_final.odb
+$(TOP_RESULTS)/6_final.odb: $(STAMPS)/final.sha
+	$(ORFS_TOP) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# Layout with the tile's GDS merged
+$(STAMPS)/gds.sha: $(TOP_RESULTS)/6_final.odb FORCE
+	$(call update_stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TILE_GDS),$(call top_values,ADDITIONAL_GDS))
+
+gds: $(TOP_RESULTS)/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(STAMPS)/gds.sha
+	$(ORFS_TOP) do-gds
+
+# Picture of the latest layout stage of the top
+TOP_LAYOUT_ODB = $(firstword $(wildcard $(addprefix $(TOP_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)))
+picture: $(TOP_WORK)/vru_top_layout.png
+$(TOP_WORK)/vru_top_layout.png: $(TOP_LAYOUT_ODB) $(SCRIPTS)/top_picture.tcl
+	QT_QPA_PLATFORM=offscreen TOP_ODB=$(TOP_LAYOUT_ODB) TOP_LEFS="$(KIT_LEFS) $(VIEWS)/vru_tile.lef" \
+	  TOP_PICTURE=$@ TOP_PICTURE_WIDTH=1200 \
+	  openroad -no_init -threads $(NUM_CORES) -gui -exit $(SCRIPTS)/top_picture.tcl 2>&1 | tee $(TOP_LOGS)/top_picture.log
 
 clean_top:
 	rm -rf $(TOP_WORK)/results/asap7/vru_top/$(FLOW_VARIANT) $(TOP_WORK)/logs/asap7/vru_top/$(FLOW_VARIANT) \

@@ -33,6 +33,10 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA ?= 0
 
+# Scan flip-flops in place of every flip-flop, swapped before the spine
+# registers are fixed, and chains stitched by location after global placement
+export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_scan_replace.tcl
+
 # Floorplan from the plan that flow/top_floorplan.py derives from the tile's abstract
 export TOP_PLAN_DIR = $(WORK_HOME)/plan/$(FLOW_VARIANT)
 export TOP_PLAN = $(TOP_PLAN_DIR)/top_plan.tcl
@@ -55,10 +59,40 @@ export MAX_ROUTING_LAYER = M7
 # Placement: spine registers fixed beside the tile pins that they drive
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_spine.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan_enable_keep.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan_enable_buffer.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place_report.tcl
 export PLACE_DENSITY ?= 0.50
 
 # Leave routability mode off: its estimate counts the tiles, where only M7
 # is free, as overflow, and global routing of the placed top had none.
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Timing at the slow and the fast corner from the clock tree on, each with
+# the tile's view of that corner. The stages before the tree time the slow
+# corner alone.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/vru_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/vru_tile_fast.lib
+ifneq ($(filter do-4_% do-5_% do-6_%,$(MAKECMDGOALS)),)
+export CORNERS = slow fast
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 12
+endif
+
+# Clock tree to the tile clock pins and the top's registers. The tree
+# builder puts the tiles on a tree of their own and balances it with the
+# insertion delay of the tile's view. Timing is repaired after the flow
+# constraints are read again with the tree built.
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts_wires.tcl
+export CTS_CLUSTER_SIZE = 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_repair.tcl
+export TOP_FLOW_SDC = $(PROJECT_DIR)/constraints/vru_top_flow.sdc
+
+# Global route, with the tree and slack report on its parasitics
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route_report.tcl
+
+# Final report on extracted parasitics, and the layout with the tile's GDS
+export POST_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_report.tcl
+export TILE_GDS ?= $(PROJECT_DIR)/build/vru_tile/results/asap7/vru_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)

@@ -1,0 +1,26 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with
+5% OCV and 27 ps of setup uncertainty; hold is at the fast corner (FF) with 8 ps. Before the clock
+tree the clocks are ideal. Area is the cell area without taps and fill. A dash means that the stage
+did not measure the figure.
+
+====================  ===============  ========  ========  ========  ==========  =====  ========  ========================
+Run                   Stage            WNS ps    TNS ps    Hold ps   Overflow    DRC    Area um2  Record
+====================  ===============  ========  ========  ========  ==========  =====  ========  ========================
+tile trial_speed      synthesis        -30.9     -1,135    -         -           -      1,169     tile-synthesis-1
+tile trial_area       synthesis        +126.0    0         -         -           -      1,139     tile-synthesis-1
+tile base 1st         placement        +4.6      0         -         -           -      1,294     tile-place-1
+tile base 3rd         placement        +46.2     0         -         -           -      1,615     tile-place-2
+tile lvtsynth 2nd     placement        +24.4     0         -         -           -      1,641     tile-place-2
+tile base 6th         placement        +35.2     0         -         -           -      1,903     tile-place-3
+tile base             clock tree       +11.9     0         +11.9     -           -      2,013     tile-route-1
+tile base             global route     +10.7     0         +12.1     0           -      2,015     tile-route-1
+tile base             detailed route   -         -         -         -           0      2,015     tile-route-1
+top P1                placement        -201      -3,240    -         -           -      1,834     top-place-1
+top P3                placement        -222      -2,114    -         -           -      1,854     top-place-1
+top P7                placement        +69.4     0         -         -           -      1,861     top-place-1
+====================  ===============  ========  ========  ========  ==========  =====  ========  ========================
+
+The bench and mutant runs are in function-1, and the lane count in lanes-1.
