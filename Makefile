@@ -48,7 +48,7 @@ tile-place:
 
 # Top flow, with the tile's views from its latest database
 top-synth:
-	$(MAKE) -C flow/vru_top synth NUM_CORES=$(CORES)
+	$(MAKE) -C flow/vru_top views synth NUM_CORES=$(CORES)
 
 top-place:
 	$(MAKE) -C flow/vru_top place report NUM_CORES=$(CORES)

@@ -69,7 +69,8 @@ and the plan was fixed as their rows say. A second reading of the plan gave S1 t
        sign-off modes fix it by case analysis.
      - sign-off timing in mode shift at the FF corner, the scan shift simulation through all
        chains
-     - open: shift timing and the shift simulation not yet run
+     - open: the tile's shift mode meets hold at FF by 10.5 ps (run signoff-tile-1); the top's
+       shift timing and the scan shift simulation are not yet run
    * - R7
      - A 75 um tile holds 3,262 um\ :sup:`2` at 58%. Scan and the growth to the routed tile give
        3,633 to 4,171 um\ :sup:`2`, which is 65 to 74%.
@@ -77,7 +78,8 @@ and the plan was fixed as their rows say. A second reading of the plan gave S1 t
      - Utilization is measured on the routed tile. The side is sized from the placed area of the
        first full pass, about 82 um, and the die is about 770 x 200 um.
      - the floorplan check on the routed tile, utilisation_pct of sign-off
-     - open: the tile is not yet routed
+     - open: the routed tile is at 54.5% (run tile-route-1), under the limit; its side is fixed
+       for 58% at RTL freeze
    * - S1
      - A short rst_n pulse clears res_valid through the raw pin, but the pipelined reset reaches
        the result FIFO later. A reduction that completes in between loads the FIFO, and res_valid

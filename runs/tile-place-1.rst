@@ -5,12 +5,12 @@ The first pass through placement (tile 51.84 um, 10,953 cells, 53.0% utilization
 slow corner with an ideal clock, at +4.6 ps, after repair_timing fixed 17 endpoints. Its stage
 report showed the four stages of each adder far apart:
 
-=====  ================  ================  ==================  ==============
-Adder  Stage 1 (align)   Stage 2 (add)     Stage 3 (normalize)  Stage 4 (round)
-=====  ================  ================  ==================  ==============
-lane   834 ps            732 ps            810 ps              543 ps
-node   825 ps            731 ps            811 ps              521 ps
-=====  ================  ================  ==================  ==============
+=====  ================  ================  ====================  ================
+Adder  Stage 1 (align)   Stage 2 (add)     Stage 3 (normalize)   Stage 4 (round)
+=====  ================  ================  ====================  ================
+lane   834 ps            732 ps            810 ps                543 ps
+node   825 ps            731 ps            811 ps                521 ps
+=====  ================  ================  ====================  ================
 
 The spread of about 300 ps is more than twice the specification's 133 ps. Stage 3 ran the
 leading-zero count, the 58-bit shift, the one-place correction and the exponent subtraction in

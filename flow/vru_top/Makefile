@@ -102,7 +102,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sha | $(VIEWS)/vru_tile_slow.lib
 
 # Netlist database. It holds the tile's LEF as read here, so a new abstract
 # needs a new database even where the netlist stays the same.
-$(STAMPS)/netlist.sha: $(TOP_RESULTS)/1_2_yosys.v FORCE
+$(STAMPS)/netlist.sha: $(TOP_RESULTS)/1_2_yosys.v FORCE | $(VIEWS)/vru_tile.lef
 	$(call update_stamp,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(VIEWS)/vru_tile.lef \
 	  $(VIEWS)/vru_tile_slow.lib $(SCRIPTS)/top_cells.tcl,true)
 
