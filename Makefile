@@ -46,6 +46,12 @@ tile-global-place:
 tile-place:
 	$(MAKE) -C flow tile-place CORES=$(CORES)
 
+tile-route:
+	$(MAKE) -C flow tile-route CORES=$(CORES)
+
+tile-final:
+	$(MAKE) -C flow tile-final CORES=$(CORES)
+
 # Top flow, with the tile's views from its latest database
 top-synth:
 	$(MAKE) -C flow/vru_top views synth NUM_CORES=$(CORES)

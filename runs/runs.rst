@@ -18,7 +18,7 @@ tile base 6th         placement        +35.2     0         -         -          
 tile base             clock tree       +11.9     0         +11.9     -           -      2,013     tile-route-1
 tile base             global route     +10.7     0         +12.1     0           -      2,015     tile-route-1
 tile base             detailed route   -         -         -         -           0      2,015     tile-route-1
-tile base             extracted        +32.2     0         +10.5     -           0      2,014     signoff-tile-1
+tile base             extracted        +32.2     0         +10.5     -           0      2,014     signoff-tile-2
 top P1                placement        -201      -3,240    -         -           -      1,834     top-place-1
 top P3                placement        -222      -2,114    -         -           -      1,854     top-place-1
 top P7                placement        +69.4     0         -         -           -      1,861     top-place-1

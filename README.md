@@ -8,8 +8,9 @@ top (vru_top) that holds the spine, the sequencer and the AXI4-Lite registers.
 
 ![Placed top: sixteen tiles in two rows of eight, the west region at the left](runs/vru_top_placed.png)
 
-The design is not signed off. The tile is routed and passes its full sign-off run except for the
-record of its figures. The top is placed and has a clock tree, but does not route yet.
+The design is not signed off. The tile (vru_tile) is: its full sign-off run gave SIGNOFF PASS
+(runs/signoff-tile-2.rst). The top is placed and has a clock tree, but does not route yet, so the
+unit as a whole has no sign-off run.
 
 ## Targets and results
 
@@ -28,6 +29,7 @@ record of its figures. The top is placed and has a clock tree, but does not rout
 | Tile utilization, routed | 58% | 54.5% (open) | tile-route-1 | df97c93 |
 | Tile static IR drop | 1% (share of 3%) | 0.23% | signoff-tile-1 | df97c93 |
 | Tile DRC and LVS | no marker beyond a stock block's | 0 (36 of 49 windows) and 0 | signoff-tile-1 | df97c93 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | signoff-tile-2 | f0aad26 |
 | Top WNS at placement, SS | met | +69.4 ps without scan, -20.7 ps with scan (open) | top-place-1, top-cts-1 | 2c08176, df97c93 |
 | Channels between tiles | at most 10 um | 7.06 um | top-place-1 | 2c08176 |
 | M6 tracks kept free | one third | 33.3%, in full-width bands | top-place-1 | 2c08176 |
@@ -41,7 +43,8 @@ table of runs.
 Closed: the specification (doc/plan.rst, doc/interface.rst, doc/design_review.rst), the reference
 model and its vectors, the RTL of every unit at 16 lanes, the top-level bench (eleven runs, all
 passing on the RTL; the three that test the tile also pass on its synthesized and final netlists), the constraints of
-both levels in modes func and shift, the tile from RTL to GDS, and the top through placement.
+both levels in modes func and shift, the tile from RTL to GDS with SIGNOFF PASS, and the top through
+placement.
 
 Open, with the items that sign-off measures in signoff/pending:
 
@@ -61,7 +64,6 @@ Open, with the items that sign-off measures in signoff/pending:
 - The placed total is 276,269 cells, short of the planned 396,000, because the tile synthesizes to
   about 18,600 cells rather than 24,000. Sixteen lanes is the largest count allowed, and the unit is
   not padded.
-- The tile's figures are not yet recorded in runs/signoff.csv, so its sign-off run fails record.
 - The project's own scripts for the scan shift simulation, the four-state reset check, flat timing,
   stage balance, fan-out, channel widths and the IR split are not written yet; the floorplan and
   scan check (flow/check_floorplan.py) is.
@@ -79,7 +81,7 @@ copy of it (where it must fail), the top's synthesis, and `signoff run --early` 
 |---|---|
 | `make ci` | the checks of every landing |
 | `make tile-place` | the tile through placement, with its picture |
-| `make -C flow tile-route`, `make -C flow tile-final` | the tile through detailed routing, and its GDS |
+| `make tile-route`, `make tile-final` | the tile through detailed routing, and its GDS |
 | `make top-place` | the tile's views, the top's synthesis, floorplan and placement |
 | `make -f flow/vru_top/Makefile cts` | the top's clock tree |
 | `make check-floorplan-tile`, `make check-floorplan-top` | the floorplan and scan targets |
