@@ -18,6 +18,9 @@ M6_OFFSET = 0.016
 TRACKS_PER_PERIOD = 30
 BAND_TRACKS = 10
 
+# Cell and tap area of the routed tile at the outline's freeze
+FROZEN_ROUTED_AREA = 2034.3
+
 # Core inset from the die edge: four rows, twenty sites
 CORE_MARGIN = 1.080
 
@@ -68,20 +71,15 @@ def core_of(side):
     return snap_down(side - 2 * CORE_MARGIN, SITE_WIDTH), snap_down(side - 2 * CORE_MARGIN, ROW_HEIGHT)
 
 
-def plan_tile(synthesized_area, scan_area, growth, utilization):
+def plan_tile(synthesized_area, scan_area, routed_area, utilization):
     """Size the square tile and lay out the M6 bands and straps."""
-    routed_area = scan_area * (1 + growth)
-
-    # Take the smallest side of whole band periods that keeps the routed
-    # tile at or under the target utilization
+    # Take the side of whole band periods whose utilization is nearest the
+    # target. One period more or less moves it by about four points.
     period = TRACKS_PER_PERIOD * M6_PITCH
-    periods = 1
-    while True:
-        side = periods * period
-        core_width, core_height = core_of(side)
-        if core_width > 0 and core_height > 0 and routed_area / (core_width * core_height) <= utilization:
-            break
-        periods += 1
+    sides = [periods * period for periods in range(1, 200) if min(core_of(periods * period)) > 0]
+    side = min(sides, key=lambda side: abs(routed_area / (core_of(side)[0] * core_of(side)[1]) - utilization))
+    periods = round(side / period)
+    core_width, core_height = core_of(side)
     core_area = core_width * core_height
 
     # Band edges lie midway between tracks, so that a wire on the track next
@@ -101,7 +99,7 @@ def plan_tile(synthesized_area, scan_area, growth, utilization):
         "core_area_um2": round(core_area, 1),
         "synthesized_area_um2": round(synthesized_area, 1),
         "scan_area_um2": round(scan_area, 1),
-        "growth_to_routing": growth,
+        "routed_area_um2": round(routed_area, 1),
         "predicted_routed_utilization_pct": round(100 * routed_area / core_area, 1),
         "scan_netlist_utilization_pct": round(100 * scan_area / core_area, 1),
         "band_period_um": round(period, 4),
@@ -141,12 +139,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--synth-stat", required=True, help="Yosys statistics of the synthesized tile")
     parser.add_argument("--liberty", required=True, nargs="+", help="Liberty files of the flip-flops and their scan twins")
-    # The first full passes placed 0.94 to 0.96 of the scan netlist's area,
-    # taps included, since placement removes the synthesis buffers. The
-    # clock tree, hold buffers and the repair after it are expected to add
-    # about 10% to the placed area, so the routed tile comes to about 1.05
-    # times the scan netlist.
-    parser.add_argument("--growth", type=float, default=0.05, help="area added from the scan netlist to routing")
+    # The outline is frozen: the side comes from the cell and tap area of
+    # the routed tile of the first full pass (run signoff-tile-2), not from
+    # this synthesis, so that later RTL changes keep the tile's size.
+    parser.add_argument("--routed-area", type=float, default=FROZEN_ROUTED_AREA,
+                        help="cell and tap area of the routed tile, in um2")
     parser.add_argument("--utilization", type=float, default=0.58, help="utilization of the routed tile")
     parser.add_argument("--out", required=True, help="folder for tile_plan.mk, .tcl and .json")
     arguments = parser.parse_args()
@@ -154,7 +151,7 @@ def main():
     print(f"Reading {arguments.synth_stat}")
     synthesized_area, flops = read_synthesis(arguments.synth_stat)
     scan_area = synthesized_area + scan_growth(flops, read_areas(arguments.liberty))
-    plan = plan_tile(synthesized_area, scan_area, arguments.growth, arguments.utilization)
+    plan = plan_tile(synthesized_area, scan_area, arguments.routed_area, arguments.utilization)
 
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)

@@ -48,7 +48,7 @@ STAGES = [
      "reports": [],
      "steps": ["do-floorplan"]},
     {"name": "global_place",
-     "inputs": ["flow/scripts/scan_stitch.tcl", "flow/scripts/place_check.tcl"],
+     "inputs": ["flow/scripts/scan_stitch.tcl", "flow/scripts/scan_procs.tcl", "flow/scripts/place_check.tcl"],
      "results": ["3_1_place_gp_skip_io.odb", "3_2_place_iop.odb", "3_3_place_gp.odb"],
      "reports": [],
      "steps": ["do-3_1_place_gp_skip_io", "do-3_2_place_iop", "do-3_3_place_gp"]},

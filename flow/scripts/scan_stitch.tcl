@@ -16,31 +16,7 @@ if {$unplaced} {
     -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 }
 
-# Remove the tie cells and buffers that drive only an unused net
-proc remove_constant_driver {net} {
-  if {$net eq "NULL" || [llength [$net getBTerms]]} {
-    return
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
-  }
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    set master [[$driver getMaster] getName]
-    if {[string match TIE* $master]} {
-      odb::dbInst_destroy $driver
-    } elseif {[string match BUF* $master]} {
-      set input [[$driver findITerm A] getNet]
-      odb::dbInst_destroy $driver
-      remove_constant_driver $input
-    } else {
-      error "[$net getName] is driven by $master, not by a tie cell"
-    }
-  }
-  odb::dbNet_destroy $net
-}
+source $::env(TILE_SCRIPTS)/scan_procs.tcl
 
 # Scan flip-flops with their centres
 set flops {}
@@ -78,11 +54,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # Link scan_in, each QN to the next SI, and the last QN to scan_out
-  set previous [[$block findBTerm scan_in\[$chain\]] getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block scan_in\[$chain\]]
-    [$block findBTerm scan_in\[$chain\]] connect $previous
-  }
+  set previous [scan_input_net $chain]
   set last {}
   foreach flop $order {
     lassign $flop inst x y

@@ -63,9 +63,10 @@ export HOLD_SLACK_MARGIN = 12
 endif
 
 # Clock tree, with clusters within the fanout limit of 24 sinks. Timing is
-# repaired after the flow constraints are read again with the tree built.
+# repaired after the flow constraints are read again with the tree built,
+# and after any leaf over the limit has given sinks to its neighbours.
 export PRE_CTS_TCL = $(TILE_SCRIPTS)/cts_wires.tcl
-export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_SIZE = 16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_SCRIPTS)/cts_repair.tcl
 
