@@ -23,6 +23,10 @@ set_clock_uncertainty -from [get_clocks reg_clk] -to [get_clocks clk] -hold 38
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Hold every pin to the kit's slew limit, the tile pins too, whose view
+# has none, so that repair buffers the scan links between the tiles
+set_max_transition 320 [current_design]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

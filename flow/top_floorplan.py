@@ -269,15 +269,18 @@ def place_pins(tiles, tile_pins, ports, die_height, west_width, column_pitch, ch
     for name, y in zip(west, reversed(positions)):
         pins[name] = ["M4", 0.0, y, "west"]
 
-    # South edge: chain k below column k, the register clock chain below the
-    # west region, and the scan enable at the centre
+    # South edge: the core chains' inputs at the west end of the tile rows,
+    # where each chain enters its row's first tile, their outputs below the
+    # west region, where each chain ends, the register clock chain beside
+    # them, and the scan enable at the centre
     centre = west_width + COLUMNS / 2 * column_pitch - channel / 2
     for chain in range(8):
-        x = west_width + chain * column_pitch + column_pitch / 2
-        pins[f"scan_in[{chain}]"] = ["M5", on_track(x - 2 * M5_PITCH, M5_OFFSET, M5_PITCH), 0.0, "south"]
-        pins[f"scan_out[{chain}]"] = ["M5", on_track(x + 2 * M5_PITCH, M5_OFFSET, M5_PITCH), 0.0, "south"]
-    pins["scan_in[8]"] = ["M5", on_track(west_width / 2 - 2 * M5_PITCH, M5_OFFSET, M5_PITCH), 0.0, "south"]
-    pins["scan_out[8]"] = ["M5", on_track(west_width / 2 + 2 * M5_PITCH, M5_OFFSET, M5_PITCH), 0.0, "south"]
+        x = west_width - channel / 2 + (chain - 4) * 4 * M5_PITCH
+        pins[f"scan_in[{chain}]"] = ["M5", on_track(x, M5_OFFSET, M5_PITCH), 0.0, "south"]
+        x = west_width / 2 + (chain - 2) * 4 * M5_PITCH
+        pins[f"scan_out[{chain}]"] = ["M5", on_track(x, M5_OFFSET, M5_PITCH), 0.0, "south"]
+    pins["scan_in[8]"] = ["M5", on_track(west_width / 2 - 16 * M5_PITCH, M5_OFFSET, M5_PITCH), 0.0, "south"]
+    pins["scan_out[8]"] = ["M5", on_track(west_width / 2 - 12 * M5_PITCH, M5_OFFSET, M5_PITCH), 0.0, "south"]
     pins["scan_en"] = ["M5", on_track(centre, M5_OFFSET, M5_PITCH), 0.0, "south"]
 
     missing = [name for name in inputs + outputs if name not in pins]

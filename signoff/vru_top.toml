@@ -31,3 +31,119 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into chains after placement"
+
+# Lockup latches that the layout flow puts on the chains between clock trees
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch on the core clock follows each tile chain, so that the skew between the tiles' trees and the top's cannot break hold in shift"
+
+# Supply bumps, written by flow/top_bumps.py from the frozen outline: one VDD
+# and one VSS point on every M9 pair, in rows 50 um apart
+[power]
+sources.VDD = [
+  ["M9", 6.84, 25.0],
+  ["M9", 6.84, 75.0],
+  ["M9", 6.84, 125.0],
+  ["M9", 41.184, 25.0],
+  ["M9", 41.184, 75.0],
+  ["M9", 41.184, 125.0],
+  ["M9", 75.528, 25.0],
+  ["M9", 75.528, 75.0],
+  ["M9", 75.528, 125.0],
+  ["M9", 109.872, 25.0],
+  ["M9", 109.872, 75.0],
+  ["M9", 109.872, 125.0],
+  ["M9", 144.216, 25.0],
+  ["M9", 144.216, 75.0],
+  ["M9", 144.216, 125.0],
+  ["M9", 178.56, 25.0],
+  ["M9", 178.56, 75.0],
+  ["M9", 178.56, 125.0],
+  ["M9", 212.904, 25.0],
+  ["M9", 212.904, 75.0],
+  ["M9", 212.904, 125.0],
+  ["M9", 247.248, 25.0],
+  ["M9", 247.248, 75.0],
+  ["M9", 247.248, 125.0],
+  ["M9", 281.592, 25.0],
+  ["M9", 281.592, 75.0],
+  ["M9", 281.592, 125.0],
+  ["M9", 315.936, 25.0],
+  ["M9", 315.936, 75.0],
+  ["M9", 315.936, 125.0],
+  ["M9", 350.28, 25.0],
+  ["M9", 350.28, 75.0],
+  ["M9", 350.28, 125.0],
+  ["M9", 384.624, 25.0],
+  ["M9", 384.624, 75.0],
+  ["M9", 384.624, 125.0],
+  ["M9", 418.968, 25.0],
+  ["M9", 418.968, 75.0],
+  ["M9", 418.968, 125.0],
+  ["M9", 453.312, 25.0],
+  ["M9", 453.312, 75.0],
+  ["M9", 453.312, 125.0],
+  ["M9", 487.656, 25.0],
+  ["M9", 487.656, 75.0],
+  ["M9", 487.656, 125.0],
+  ["M9", 522.0, 25.0],
+  ["M9", 522.0, 75.0],
+  ["M9", 522.0, 125.0],
+  ["M9", 556.344, 25.0],
+  ["M9", 556.344, 75.0],
+  ["M9", 556.344, 125.0],
+]
+sources.VSS = [
+  ["M9", 9.24, 25.0],
+  ["M9", 9.24, 75.0],
+  ["M9", 9.24, 125.0],
+  ["M9", 43.584, 25.0],
+  ["M9", 43.584, 75.0],
+  ["M9", 43.584, 125.0],
+  ["M9", 77.928, 25.0],
+  ["M9", 77.928, 75.0],
+  ["M9", 77.928, 125.0],
+  ["M9", 112.272, 25.0],
+  ["M9", 112.272, 75.0],
+  ["M9", 112.272, 125.0],
+  ["M9", 146.616, 25.0],
+  ["M9", 146.616, 75.0],
+  ["M9", 146.616, 125.0],
+  ["M9", 180.96, 25.0],
+  ["M9", 180.96, 75.0],
+  ["M9", 180.96, 125.0],
+  ["M9", 215.304, 25.0],
+  ["M9", 215.304, 75.0],
+  ["M9", 215.304, 125.0],
+  ["M9", 249.648, 25.0],
+  ["M9", 249.648, 75.0],
+  ["M9", 249.648, 125.0],
+  ["M9", 283.992, 25.0],
+  ["M9", 283.992, 75.0],
+  ["M9", 283.992, 125.0],
+  ["M9", 318.336, 25.0],
+  ["M9", 318.336, 75.0],
+  ["M9", 318.336, 125.0],
+  ["M9", 352.68, 25.0],
+  ["M9", 352.68, 75.0],
+  ["M9", 352.68, 125.0],
+  ["M9", 387.024, 25.0],
+  ["M9", 387.024, 75.0],
+  ["M9", 387.024, 125.0],
+  ["M9", 421.368, 25.0],
+  ["M9", 421.368, 75.0],
+  ["M9", 421.368, 125.0],
+  ["M9", 455.712, 25.0],
+  ["M9", 455.712, 75.0],
+  ["M9", 455.712, 125.0],
+  ["M9", 490.056, 25.0],
+  ["M9", 490.056, 75.0],
+  ["M9", 490.056, 125.0],
+  ["M9", 524.4, 25.0],
+  ["M9", 524.4, 75.0],
+  ["M9", 524.4, 125.0],
+  ["M9", 558.744, 25.0],
+  ["M9", 558.744, 75.0],
+  ["M9", 558.744, 125.0],
+]

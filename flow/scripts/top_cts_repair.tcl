@@ -11,7 +11,10 @@ estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
 repair_timing_helper -setup
-repair_timing_helper -hold
+# Allow hold buffers up to half the instance count. About a third of the
+# 4,500 scan links need one or two, and the default share of 20% stopped
+# the flow with RSZ-0060 at 4,700 buffers.
+repair_timing_helper -hold -max_buffer_percent 50
 
 # Legalize the repair buffers and connect their supplies
 detailed_placement

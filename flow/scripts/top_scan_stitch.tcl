@@ -1,8 +1,10 @@
 # Top scan chain stitching
 
 source $::env(TOP_SCRIPTS)/top_scan_enable_buffer.tcl
+source $::env(TOP_SCRIPTS)/scan_procs.tcl
 
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 
 # Scan flip-flops that a clock port reaches through buffers, inverters and
 # clock gates
@@ -39,129 +41,218 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Order flip-flops in horizontal bands about four cell rows high, west to
-# east and back again, so that each link is short
-proc snake {flops} {
-  set band [expr {round(1.08 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+# Order flip-flops in horizontal stripes of a given height, north to south,
+# the first stripe east to west and the next back, so that each link is
+# short. Stripes of about 4 um suit the density of the top's registers.
+proc snake {flops height} {
+  set width [expr {round($height * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set keyed {}
   foreach inst $flops {
     lassign [centre $inst] x y
-    set row [expr {$y / $band}]
-    lappend keyed [list $inst [expr {$row % 2 ? -$x : $x}] $row]
+    lappend keyed [list $inst $x [expr {$y / $width}]]
   }
-  return [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
+  set order {}
+  set stripes [lsort -integer -decreasing -unique [lmap entry $keyed {lindex $entry 2}]]
+  foreach stripe $stripes {
+    set members [lsearch -all -inline -index 2 $keyed $stripe]
+    set direction [expr {[lsearch $stripes $stripe] % 2 ? "-increasing" : "-decreasing"}]
+    lappend order {*}[lmap entry [lsort -integer $direction -index 1 $members] {lindex $entry 0}]
+  }
+  return $order
 }
 
-# Remove the tie cells and buffers that drive only an unused net
-proc remove_constant_driver {net} {
-  if {$net eq "NULL" || [llength [$net getBTerms]]} {
-    return
+# Tiles of each row, west to east
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vru_tile"} {
+    lassign [centre $inst] x y
+    lappend tiles [list $inst $x $y [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
   }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
-  }
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    set master [[$driver getMaster] getName]
-    if {[string match TIE* $master]} {
-      odb::dbInst_destroy $driver
-    } elseif {[string match BUF* $master]} {
-      set input [[$driver findITerm A] getNet]
-      odb::dbInst_destroy $driver
-      remove_constant_driver $input
-    } else {
-      error "[$net getName] is driven by $master, not by a tie cell"
-    }
-  }
-  odb::dbNet_destroy $net
 }
+set tiles [lsort -integer -index 2 $tiles]
+set half [expr {[llength $tiles] / 2}]
+set south_row [lmap tile [lsort -integer -index 1 [lrange $tiles 0 [expr {$half - 1}]]] {lindex $tile 0}]
+set north_row [lmap tile [lsort -integer -index 1 [lrange $tiles $half end]] {lindex $tile 0}]
+set south_top [lindex [lsort -integer -index 4 [lrange $tiles 0 [expr {$half - 1}]]] end 4]
+set north_bottom [lindex [lsort -integer -index 3 [lrange $tiles $half end]] 0 3]
+set north_top [lindex [lsort -integer -index 4 [lrange $tiles $half end]] end 4]
+set south_bottom [lindex [lsort -integer -index 3 [lrange $tiles 0 [expr {$half - 1}]]] 0 3]
+set tile_west [lindex [lsort -integer [lmap tile $tiles {[[lindex $tile 0] getBBox] xMin}]] 0]
+puts "Scan: [llength $north_row] tiles in the north row, [llength $south_row] in the south row"
 
-# Connect an input pin to a chain's net, and drop the constant it had
-proc link_input {iterm net} {
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    $iterm disconnect
-  }
-  $iterm connect $net
-  remove_constant_driver $old
-}
-
-# Net on an output pin, made where the pin has none
-proc output_net {iterm name} {
-  if {[$iterm getNet] eq "NULL"} {
-    $iterm connect [odb::dbNet_create [ord::get_db_block] $name]
-  }
-  return [$iterm getNet]
-}
-
-# Flip-flops of each clock, the core clock's cut into one group a chain by x
+# Top flip-flops of each clock: the core clock's in the north strip, the
+# middle channel and the south strip, which run along the tile rows, and
+# in the west region
 set register_flops [clock_sinks reg_clk]
-set core_flops [lsort -integer -index 1 [lmap inst [clock_sinks clk] {list $inst {*}[centre $inst]}]]
+foreach region {north middle south west} {
+  set region_flops($region) {}
+}
+foreach inst [clock_sinks clk] {
+  lassign [centre $inst] x y
+  if {$x < $tile_west} {
+    set region west
+  } elseif {$y > ($north_top + $north_bottom) / 2} {
+    set region north
+  } elseif {$y > ($south_top + $south_bottom) / 2} {
+    set region middle
+  } else {
+    set region south
+  }
+  lappend region_flops($region) [list $inst $x $y]
+}
+puts "Scan: [join [lmap region {north middle south west} {format "%d core flip-flops %s" [llength $region_flops($region)] $region}] {, }],\
+  [llength $register_flops] register flip-flops"
+
+# Cut flip-flops into shares by height, north first
+proc shares {flops count} {
+  set flops [lsort -integer -decreasing -index 2 $flops]
+  set total [llength $flops]
+  set result {}
+  for {set share 0} {$share < $count} {incr share} {
+    lappend result [lrange $flops [expr {$share * $total / $count}] [expr {($share + 1) * $total / $count - 1}]]
+  }
+  return $result
+}
+
+# Give each region along the rows chains in proportion to its flip-flops,
+# and cut it into one thin share a chain, north first, so that the north
+# row's chains take the northern shares. A share runs from east to west,
+# from beside the last lockup latch of its row to the west region, where
+# each chain then takes one share of the west region's flip-flops.
 set core_chains 8
-puts "Scan: [llength $core_flops] core flip-flops, [llength $register_flops] register flip-flops"
+set regions {north middle south}
+set along [llength [concat {*}[lmap region $regions {set region_flops($region)}]]]
+set counts {}
+set remainders {}
+foreach region $regions {
+  set exact [expr {double([llength $region_flops($region)]) * $core_chains / $along}]
+  lappend counts [expr {max(1, int($exact))}]
+  lappend remainders [list $region [expr {$exact - int($exact)}]]
+}
+foreach entry [lsort -real -decreasing -index 1 $remainders] {
+  if {[tcl::mathop::+ {*}$counts] >= $core_chains} {
+    break
+  }
+  set index [lsearch $regions [lindex $entry 0]]
+  lset counts $index [expr {[lindex $counts $index] + 1}]
+}
+set row_shares {}
+foreach region $regions count $counts {
+  foreach share [shares $region_flops($region) $count] {
+    lappend row_shares [lmap entry [lsort -integer -decreasing -index 1 $share] {lindex $entry 0}]
+  }
+}
+set west_shares [lmap share [shares $region_flops(west) $core_chains] {lmap entry $share {lindex $entry 0}}]
+puts "Scan: chains along the rows by region, [join [lmap region $regions count $counts {format "%s %d" $region $count}] {, }]"
+
+# Lockup latch on the core clock at a link between clock trees. It holds
+# the data of the tree that launched it for half a cycle, so that the skew
+# between a tile's tree, the next tile's and the top's cannot break hold
+# in shift.
+set ::core_clock [[$block findBTerm clk] getNet]
+proc lockup {name net x y} {
+  global core_clock
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] $name]
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect $core_clock
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  return [output_net [$latch findITerm Q] $name]
+}
 
 # End a chain at its port through a buffer beside the last flip-flop, so
-# that a fixed spine register never drives the long link to the port and
-# is never sized up in its slot
+# that a fixed spine register never drives the link and is never sized up
+# in its slot, and a second one beside the port, so that the link between
+# them is an inner net, which repair buffers to the slew limit
 proc end_chain {chain previous last} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$chain]
-  [$buffer findITerm A] connect $previous
-  lassign [centre $last] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set port [$block findBTerm scan_out\[$chain\]]
+
+  # Buffer beside the last flip-flop
+  set near [odb::dbInst_create $block $master scan_out_buffer_${chain}_0]
+  [$near findITerm A] connect $previous
+  lassign [centre $last] x y
+  $near setLocation $x $y
+  $near setPlacementStatus PLACED
+  set link [output_net [$near findITerm Y] scan_out_link_$chain]
+
+  # Buffer beside the port
+  set far [odb::dbInst_create $block $master scan_out_buffer_${chain}_1]
+  [$far findITerm A] connect $link
+  lassign [$port getFirstPinLocation] found x y
+  $far setLocation $x [expr {$y + round(1.0 * [$block getDbUnitsPerMicron])}]
+  $far setPlacementStatus PLACED
+
+  # Move the port from the RTL's constant to the chain
   set tied [$port getNet]
   $port disconnect
   remove_constant_driver $tied
   set net [odb::dbNet_create $block scan_out\[$chain\]]
   $port connect $net
-  [$buffer findITerm Y] connect $net
+  [$far findITerm Y] connect $net
 }
 
-# Stitch the core chains, each from the top's own flip-flops of one share
-# of the die
-set total [llength $core_flops]
+# Stitch the core chains. Chain k runs from scan_in[k] through tile chain
+# k mod 4 of every tile of its row, west to east (the north row for chains
+# 0 to 3), then back west through its share of the top's flip-flops along
+# the rows, and through its share of the west region to scan_out[k].
+set gap [expr {round(0.5 * $units)}]
+set latches 0
+set total 0
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set previous [[$block findBTerm scan_in\[$chain\]] getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block scan_in\[$chain\]]
-    [$block findBTerm scan_in\[$chain\]] connect $previous
+  set row [expr {$chain < $core_chains / 2 ? $north_row : $south_row}]
+  set tile_chain [expr {$chain % ($core_chains / 2)}]
+  set previous [scan_input_net $chain]
+  set index 0
+  foreach tile $row {
+    link_input [$tile findITerm scan_in\[$tile_chain\]] $previous
+    set output [$tile findITerm scan_out\[$tile_chain\]]
+    set previous [output_net $output [$tile getName]_scan_out_$tile_chain]
+    lassign [$output getAvgXY] found x y
+    set previous [lockup scan_lockup_${chain}_$index $previous [expr {$x + $gap}] $y]
+    incr latches
+    incr index
   }
-  set members [lmap entry [lrange $core_flops [expr {$chain * $total / $core_chains}] [expr {($chain + 1) * $total / $core_chains - 1}]] {lindex $entry 0}]
-  set ordered [snake $members]
-  foreach inst $ordered {
+  set members [concat [lindex $row_shares $chain] [snake [lindex $west_shares $chain] 4.0]]
+  foreach inst $members {
     link_input [$inst findITerm SI] $previous
     set previous [output_net [$inst findITerm QN] [$inst getName]_scan]
   }
-  end_chain $chain $previous [lindex $ordered end]
-  puts "Scan chain $chain: [llength $members] flip-flops"
+  end_chain $chain $previous [lindex $members end]
+  incr total [llength $members]
+  puts "Scan chain $chain: tile chain $tile_chain of [llength $row] tiles, [llength $members] top flip-flops"
 }
 
 # Stitch the register clock's chain alone
 set chain $core_chains
-set previous [[$block findBTerm scan_in\[$chain\]] getNet]
-if {$previous eq "NULL"} {
-  set previous [odb::dbNet_create $block scan_in\[$chain\]]
-  [$block findBTerm scan_in\[$chain\]] connect $previous
-}
-foreach inst [snake $register_flops] {
+set previous [scan_input_net $chain]
+set ordered [snake $register_flops 4.0]
+foreach inst $ordered {
   link_input [$inst findITerm SI] $previous
   set previous [output_net [$inst findITerm QN] [$inst getName]_scan]
 }
-end_chain $chain $previous [lindex [snake $register_flops] end]
+end_chain $chain $previous [lindex $ordered end]
 puts "Scan chain $chain: [llength $register_flops] register flip-flops"
 
-# Check that every scan flip-flop is on a chain
+# Check that every scan flip-flop and every tile chain is on a chain
 set open 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+  set master [$inst getMaster]
+  if {[string match SDFH* [$master getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
     incr open
   }
+  if {[$master getName] eq "vru_tile"} {
+    for {set tile_chain 0} {$tile_chain < 4} {incr tile_chain} {
+      if {[[$inst findITerm scan_out\[$tile_chain\]] getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
 }
-puts "Stitched [expr {$total + [llength $register_flops]}] flip-flops into [expr {$core_chains + 1}] chains"
+puts "Stitched [expr {$total + [llength $register_flops]}] top flip-flops and [llength $tiles] tiles into\
+  [expr {$core_chains + 1}] chains with $latches lockup latches"
 if {$open} {
-  error "$open scan flip-flops are on no chain"
+  error "$open scan flip-flops or tile chains are on no chain"
 }

@@ -183,6 +183,7 @@ puts [format "Largest sideways distance plus row cost %.2f um" [expr {double($wo
 
 # Put each register that drives several tiles at the free site nearest to
 # the centre of its pins, so that its widest branch is as short as it can be
+set targets {}
 foreach entry $broadcast {
   lassign $entry inst pins
   set centre_x 0
@@ -192,8 +193,25 @@ foreach entry $broadcast {
     incr centre_x $x
     incr centre_y $y
   }
-  set centre_x [expr {$centre_x / [llength $pins]}]
-  set centre_y [expr {$centre_y / [llength $pins]}]
+  lappend targets [list $inst [expr {$centre_x / [llength $pins]}] [expr {$centre_y / [llength $pins]}] \
+    "drives [llength $pins] tile pins"]
+}
+
+# Put the registers that describe the next beat beside the elem_valid pin.
+# Their inputs depend on elem_valid, which arrives late, and their outputs
+# have a whole cycle to reach the element port registers across the die.
+lassign [[$block findBTerm elem_valid] getFirstPinLocation] found valid_x valid_y
+foreach inst [$block getInsts] {
+  if {[string match u_sequencer.offer_* [$inst getName]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    lappend targets [list $inst $valid_x $valid_y "describes the next beat"]
+  }
+}
+
+# Leave room after each for the largest scan flip-flop, since repair may
+# size up a register that drives a long net
+set target_gap_sites 8
+foreach target $targets {
+  lassign $target inst centre_x centre_y reason
   set width [[$inst getMaster] getWidth]
   set best {}
   dict for {key value} $segments {
@@ -201,9 +219,9 @@ foreach entry $broadcast {
     set site [dict get $value site]
     foreach span [free_spans $key [dict get $value occupied]] {
       lassign $span span_low span_high
-      set x [expr {min(max($centre_x - $width / 2, $span_low), $span_high - $width)}]
+      set x [expr {min(max($centre_x - $width / 2, $span_low), $span_high - $width - $target_gap_sites * $site)}]
       set x [expr {$low + int(ceil(double($x - $low) / $site)) * $site}]
-      if {$x < $span_low || $x + $width > $span_high} {
+      if {$x < $span_low || $x + $width + $target_gap_sites * $site > $span_high} {
         continue
       }
       set cost [expr {abs($x + $width / 2 - $centre_x) + abs($y + $row_height / 2 - $centre_y)}]
@@ -216,8 +234,8 @@ foreach entry $broadcast {
   $inst setOrient [dict get $segments $key orient]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  set interval [list $x [expr {$x + $width + $gap_sites * [dict get $segments $key site]}]]
+  set interval [list $x [expr {$x + $width + $target_gap_sites * [dict get $segments $key site]}]]
   dict set segments $key occupied [linsert [dict get $segments $key occupied] end $interval]
-  puts [format "Fixed %s, which drives %d tile pins, at %.2f %.2f um" [$inst getName] [llength $pins] \
+  puts [format "Fixed %s, which %s, at %.2f %.2f um" [$inst getName] $reason \
     [expr {double($x) / $units}] [expr {double($y) / $units}]]
 }

@@ -127,7 +127,7 @@ FLOORPLAN_SETTINGS = POST_FLOORPLAN_TCL DIE_AREA CORE_AREA MACRO_ROWS_HALO_X MAC
 $(STAMPS)/floorplan.sha: $(TOP_PLAN_DIR)/top_plan.tcl FORCE
 	$(call update_stamp,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_PLAN_DIR)/top_plan.tcl \
 	  $(VIEWS)/vru_tile.lef $(VIEWS)/vru_tile_slow.lib \
-	  $(addprefix $(SCRIPTS)/,top_scan_replace.tcl top_pins.tcl top_macros.tcl top_pdn.tcl top_bands.tcl),$(call top_values,$(FLOORPLAN_SETTINGS)))
+	  $(addprefix $(SCRIPTS)/,scan_replace.tcl top_pins.tcl top_macros.tcl top_pdn.tcl top_bands.tcl),$(call top_values,$(FLOORPLAN_SETTINGS)))
 
 floorplan: $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
@@ -139,7 +139,7 @@ PLACE_SETTINGS = PRE_GLOBAL_PLACE_SKIP_IO_TCL PRE_GLOBAL_PLACE_TCL POST_GLOBAL_P
 
 $(STAMPS)/place.sha: $(TOP_RESULTS)/2_floorplan.odb FORCE
 	$(call update_stamp,$(TOP_RESULTS)/2_floorplan.odb $(VIEWS)/vru_tile_slow.lib \
-	  $(addprefix $(SCRIPTS)/,top_spine.tcl top_scan_enable_keep.tcl top_scan_enable_buffer.tcl top_scan_stitch.tcl top_place_report.tcl), \
+	  $(addprefix $(SCRIPTS)/,top_spine.tcl top_scan_enable_keep.tcl top_scan_enable_buffer.tcl scan_procs.tcl top_scan_stitch.tcl top_place_report.tcl), \
 	  $(call top_values,$(PLACE_SETTINGS)))
 
 place: $(TOP_RESULTS)/3_place.odb

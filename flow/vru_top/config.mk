@@ -35,7 +35,7 @@ export ABC_AREA ?= 0
 
 # Scan flip-flops in place of every flip-flop, swapped before the spine
 # registers are fixed, and chains stitched by location after global placement
-export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/scan_replace.tcl
 
 # Floorplan from the plan that flow/top_floorplan.py derives from the tile's abstract
 export TOP_PLAN_DIR = $(WORK_HOME)/plan/$(FLOW_VARIANT)
