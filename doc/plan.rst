@@ -301,7 +301,12 @@ All flip-flops are scan flip-flops. The flow's constraints leave scan_en free, s
 repair sees the shift paths through the clock gates. Only the sign-off modes fix scan_en by case
 analysis. Each tile has four chains. The top joins the tile chains and its other clk flip-flops
 into eight chains on clk (eight tile chains each at 16 lanes) and puts the reg_clk flip-flops into a
-ninth chain. A lockup latch is placed wherever a chain passes from one clock tree to another.
+ninth chain. Chain k enters the first tile of its row (the north row for chains 0 to 3) at scan_in[k]
+on the south edge, passes tile chain k mod 4 of every tile of that row from west to east, and comes
+back west through a thin share of the top's flip-flops along the rows and a share of the west
+region to scan_out[k]. A lockup latch (DLLx1, transparent while clk is low) follows each tile on
+the chain, where the chain passes from the tile's clock tree to the next tree, which gives 64 latches
+at 16 lanes.
 
 Floorplan
 ---------
@@ -309,11 +314,13 @@ Floorplan
 The tile is hardened once and placed LANES times by the top. The tile is square at 58% utilization,
 measured on the routed tile as the area of its cells and taps over its core (the figure
 utilisation_pct of sign-off). Scan, the clock tree, repair and taps add 10 to 25% to the synthesized
-area on this kit. The side is therefore sized from the placed area A as side = sqrt(A / 0.58),
-rounded up to whole M6 band periods of 1.92 um. The tile flow takes A from the synthesized area and
-the growth measured to placement. The trial netlist gives a side of 63.36 um, against about 82 um at
-the estimate of 24,000 cells, because the tile synthesizes to fewer cells than estimated (see Size
-and lane count).
+area on this kit, so the side is sized from a routed tile. The outline is frozen from the first full
+pass, whose routed tile held 2,034.3 um\ :sup:`2` of cells and taps. The side is the whole number of
+M6 band periods (1.92 um) whose utilization lies nearest 58% at that area, which is 61.44 um (32
+periods, core 59.238 x 59.13 um). One period more or less moves the utilization by about four
+points, to 54.7% or 62.2%. flow/floorplan.py holds the frozen area, so a later RTL change keeps the
+tile's size, and the project's layout check measures the utilization of every routed tile against
+its neighbours one period up and down.
 
 Both rows of tiles stand in R0. Columns are numbered 0 to 7 from the west. Column c holds tile
 14-2c in the north row and tile 15-2c in the south row, so each level-1 pair shares a column. Each
@@ -355,10 +362,17 @@ register beside the tile pins that it drives. Channels between tiles are straigh
 wide.
 
 Elements enter on the north edge. Commands, results, AXI4-Lite, the clocks and the resets are on the
-west edge, and scan on the south edge. In the trial netlist the die is 574.99 x 155.52 um. It holds
-eight columns of 63.36 um with seven channels of 7.06 um, and the west region of 11.66 um at the
-west end. The row pitch is 69.12 um (36 band periods), the middle channel 5.76 um, the north strip
-5.76 um and the south strip 17.28 um. The outline is fixed from the measured sizes at RTL freeze.
+west edge, and scan on the south edge. The frozen die is 561.168 x 153.6 um (86,195 um\ :sup:`2`),
+with a core inset of 1.08 um. It holds eight columns of 61.44 um tiles on a pitch of 68.688 um, so
+the channels between columns are 7.248 um wide, and the west region of 11.664 um at the west end. The
+row pitch is 69.12 um (36 band periods), the middle channel 7.68 um, the north strip 5.76 um and the
+south strip 17.28 um. The channel widths come from the tap column, the M5 and M9 straps and the
+repeaters that a channel must hold, and the west region from the area of the sequencer, the
+registers and the result FIFO at 40% utilization.
+
+On the tile's south edge, bit i of lane_sum, node_a, node_b and node_sum stand side by side, with
+the valid and flag pins at the centre of the edge. A level-1 hop register in the middle channel
+therefore lies under both its source pin and its tile pin, and no bus runs sideways in the channel.
 
 The tile routes on M1 to M6. The top routes its signals on M1 to M7 and carries power on M8 and M9.
 Over a tile the top can route only on M7, which is vertical, so the east-west top routes run in
@@ -462,3 +476,11 @@ level-1 node of its column. The south tiles host the scalar add and the nodes of
 have two operands, seven adds in all at 14 lanes and six at 12. The replacement registers of the one-sided
 node stand in the south strip. The hosting is chosen so that no hop spans more than three columns,
 and the table for the chosen LANES replaces the one above when LANES is fixed.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass on, together with the outline above: the tile's side
+and the top's die. A later RTL change needs a reason from a report, a review or a failing test, and
+its commit names that reason. Line and branch coverage of the RTL runs in every landing from the
+freeze on.

@@ -5,3 +5,15 @@
 # pins, and with the stock derating their wires spill over the tiles, where
 # only M7 is free.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
+
+# Let the legalizer move the spine registers from here on. Repair on the
+# global route may size one up beyond the sites left free beside it, and a
+# firm register then overlaps its neighbour (DPL-0033).
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "Released $released firm registers to the legalizer"
