@@ -11,7 +11,7 @@ TOP_SIGNOFF ?= build/signoff/vru_top
 export TMPDIR = /tmp
 
 .PHONY: ci model-test unit-test function-tile function-top bench tile-global-place tile-place tile-route \
-  tile-final top-synth top-place check-floorplan-tile check-floorplan-top check-floorplan-fault early-tile \
+  tile-final top-synth top-place top-final check-floorplan-tile check-floorplan-top check-floorplan-fault early-tile \
   early-top early-top-placed signoff signoff-tile signoff-top vectors flat-timing flat-timing-fault \
   check-layout-tile check-layout-top check-layout-fault scan-shift-tile scan-shift-top scan-shift-fault \
   reset-x reset-x-fault checks
@@ -63,6 +63,9 @@ top-synth:
 top-place:
 	$(MAKE) -C flow/vru_top place report NUM_CORES=$(CORES)
 
+top-final:
+	$(MAKE) -C flow/vru_top views synth plan floorplan place report cts grt route final gds picture NUM_CORES=$(CORES)
+
 # Floorplan and scan targets
 check-floorplan-tile:
 	$(OPENROAD_PYTHON) flow/check_floorplan.py -- tile $(lastword $(wildcard $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_RESULTS)/3_place.odb)) flow/vru_tile/config.mk
@@ -93,10 +96,10 @@ early-top-placed:
 	$(SIGNOFF) run signoff/vru_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/early-top-placed -j $(CORES)
 
 # Full sign-off of both levels
-signoff-tile:
+signoff-tile: tile-final
 	$(SIGNOFF) run signoff/vru_tile.toml -j $(CORES)
 
-signoff-top:
+signoff-top: top-final
 	$(SIGNOFF) run signoff/vru_top.toml -j $(CORES)
 
 signoff: signoff-tile signoff-top

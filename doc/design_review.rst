@@ -25,7 +25,8 @@ and the plan was fixed as their rows say. A second reading of the plan gave S1 t
        elem_valid is registered at its pin. The latency is 39 edges, and 40 at most for length 0.
      - bench runs workload (FIGURE latency_cycles) and lengths (length 0), on the RTL and on the
        final netlists
-     - passed on the RTL (run function-1); netlists not yet run
+     - passed on the RTL (runs function-1, function-2) and, for the tile, on its synthesized
+       and final netlists (gatesim of signoff-tile-3); the top's netlists not yet run
    * - R2
      - rst_n drops a command after 6 of its 16 beats. The register file still sends the other 10,
        and they are summed into the next commands.
@@ -69,17 +70,19 @@ and the plan was fixed as their rows say. A second reading of the plan gave S1 t
        sign-off modes fix it by case analysis.
      - sign-off timing in mode shift at the FF corner, the scan shift simulation through all
        chains
-     - open: the tile's shift mode meets hold at FF by 10.5 ps (run signoff-tile-1); the top's
-       shift timing and the scan shift simulation are not yet run
+     - open: the tile's shift mode meets hold at FF by 9.0 ps (signoff-tile-3) and its four
+       chains shift clean in the scan shift simulation (make scan-shift-tile); the top's shift
+       timing and its chains are judged with the top's sign-off run (top-route-1)
    * - R7
      - A 75 um tile holds 3,262 um\ :sup:`2` at 58%. Scan and the growth to the routed tile give
        3,633 to 4,171 um\ :sup:`2`, which is 65 to 74%.
      - blocks the utilization target
      - Utilization is measured on the routed tile. The side is sized from the placed area of the
        first full pass, about 82 um, and the die is about 770 x 200 um.
-     - the floorplan check on the routed tile, utilisation_pct of sign-off
-     - open: the routed tile is at 54.5% (run tile-route-1), under the limit; its side is fixed
-       for 58% at RTL freeze
+     - the layout check of the routed tile (checks/layout.py, utilization), utilisation_pct of
+       sign-off
+     - closed: the frozen side of 61.44 um gives 58.3% on the routed tile (tile-route-2, run T3,
+       and signoff-tile-3), nearer 58% than one band period more or less
    * - S1
      - A short rst_n pulse clears res_valid through the raw pin, but the pipelined reset reaches
        the result FIFO later. A reduction that completes in between loads the FIFO, and res_valid

@@ -25,6 +25,16 @@ top P7                placement        +69.4     0         -         -          
 top R8                placement        -14.5     -49.5     -         -           -      -         top-cts-1
 top R8                clock tree       -24.6     -129.8    -134.3    -           -      -         top-cts-1
 top G9                global route     -         -         -         30,745      -      -         top-cts-1
+tile T1 (61.44 um)    extracted        +24.2     0         +8.6      -           -      2,024     tile-route-2
+tile T3 (61.44 um)    clock tree       +14.0     0         +11.8     -           -      2,020     tile-route-2
+tile T3 (61.44 um)    global route     -         -         -         0           -      -         tile-route-2
+tile T3 (61.44 um)    extracted        +27.9     0         +9.0      -           0      2,024     signoff-tile-3
+top P10               placement        -200.8    -966      -         -           -      -         top-place-2
+top P11               placement        -113.9    -303      -         -           -      -         top-place-2
+top C11               clock tree       -251.1    -         -125.6    -           -      -         top-place-2
+top P12               placement        -35.1     -35       -         -           -      2,224     top-place-2
+top C12               clock tree       -80.1     -1,371    -11.3     -           -      -         top-place-2
+top G13               global route     -250.1    -         +5.9      0           -      -         top-place-2
 ====================  ===============  ========  ========  ========  ==========  =====  ========  ========================
 
 The bench and mutant runs are in function-1, and the lane count in lanes-1.
