@@ -32,6 +32,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into chains after placement"
 
+# Scan ports in the functional mode, where scan_en holds every chain still:
+# the core chains on clk and the register chain on reg_clk, at the port
+# budgets of the flow's constraints
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["scan_in[8]", "scan_out[8]"]
+modes = ["func"]
+input_ns = [0.0, 0.89]
+output_ns = [0.0, 0.89]
+
 # Lockup latches that the layout flow puts on the chains between clock trees
 [[allow]]
 what = "latch"
