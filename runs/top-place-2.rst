@@ -75,6 +75,11 @@ without overflow:
     M7             1005994         10177            1.01%             0 /  0 /  0
     Total          4914347        587358           11.95%             0 /  0 /  0
 
+The placed top (runs/vru_top_placed.png) shows the sequencer's and the result FIFO's cells spilling
+out of the 11.664 um west region into the south strip under the first three columns. That is also
+why chain 7's share of the south strip starts 480 um from the row's last latch: the southernmost
+slice of the strip holds those flip-flops and few others.
+
 Left open: the tree's spread of latency at the top's registers. It costs about 11,000 hold
 buffers, puts port registers outside the sign-off window of the mean arrival, and makes the
 next-beat registers miss setup. A tree built for the top's register rows, or the next-beat
