@@ -37,6 +37,7 @@ top C12               clock tree       -80.1     -1,371    -11.3     -          
 top G13               global route     -250.1    -         +5.9      0           -      -         top-place-2
 top R1                detailed route   -         -         -         -           1      -         top-route-1
 top R1                extracted (flow) -142.6    -1,234    -10.5     -           1      -         top-route-1
+top R1                sign-off, SS     -142.6    -993      -10.5     -           1      -         signoff-top-1
 ====================  ===============  ========  ========  ========  ==========  =====  ========  ========================
 
 The bench and mutant runs are in function-1, and the lane count in lanes-1.

@@ -158,7 +158,9 @@ proc lockup {name net x y} {
   [$latch findITerm CLK] connect $core_clock
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
-  return [output_net [$latch findITerm Q] $name]
+  # Name the output net apart from the latch. Verilator and the SPEF reader
+  # take a net of the same name for the instance.
+  return [output_net [$latch findITerm Q] ${name}_q]
 }
 
 # End a chain at its port through a buffer beside the last flip-flop, so

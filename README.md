@@ -10,8 +10,11 @@ top (vru_top) that holds the spine, the sequencer and the AXI4-Lite registers.
 
 The design is not signed off. The tile (vru_tile) is: its full sign-off run on the frozen outline
 gave SIGNOFF PASS (runs/signoff-tile-3.rst). The top (vru_top) is routed on its frozen
-outline and has a GDS, with one router marker left and setup missed by 142.6 ps (runs/top-route-1.rst),
-but no sign-off run has been made on it yet, so the unit as a whole is not signed off.
+outline and has a GDS, with one router marker left (runs/top-route-1.rst). Its first sign-off run
+(runs/signoff-top-1.rst) was stopped with the session before its verdict: it had passed LVS, the
+grid, placement, macros, antennas, corners and the constraints checks, and failed setup by 142.6 ps
+and hold by 10.5 ps at SS, port skew, slew on a few pins and the parasitics of the 64 lockup-latch
+nets. The unit as a whole is not signed off.
 
 RTL freeze is declared. The RTL and the outline of both levels (doc/plan.rst, sections Floorplan and
 RTL freeze) are frozen from commit d475249 on, and a later RTL change needs a reason from a report,
@@ -36,10 +39,12 @@ a review or a failing test. Line and branch coverage runs in CI from the freeze 
 | Tile scan chains | every flip-flop on a chain that shifts | 4 chains of 317 and 318, clean | make scan-shift-tile | b071bdb |
 | Control outputs after reset | known | known after both resets | make reset-x | efcc841 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff-tile-3 | b071bdb |
-| Top setup / hold, flow's final report | met at SS / FF | -142.6 ps / -10.5 ps (open) | top-route-1 | 9279f84 |
+| Top setup / hold, extracted | met at SS / FF | -142.6 ps at SS / -10.5 ps at SS, -7.9 ps at FF (open) | signoff-top-1 | e3931e7 |
+| Top port skew | within 44.45 ps of the mean | 122.1 ps (open) | signoff-top-1 | e3931e7 |
+| Top LVS | clean | clean | signoff-top-1 | e3931e7 |
 | Top router markers | none | 1 (M4 spacing at a tile edge, open) | top-route-1 | 9279f84 |
-| Top sign-off | SIGNOFF PASS | not run (open) | - | - |
-| Top scan chains | every flip-flop on a chain that shifts | 9 chains traced, 24,896 cells on them; shift not simulated (open) | top-route-1 | 9279f84 |
+| Top sign-off | SIGNOFF PASS | first run unfinished (open) | signoff-top-1 | e3931e7 |
+| Top scan chains | every flip-flop on a chain that shifts | 9 chains of up to 3,156 flip-flops, all 24,896 cells on them, shift clean on a copy with the latch nets renamed (open) | top-route-1 | e3931e7 |
 | SLVT share, routed top | at most 25% of cells | 0.86% | top-route-1 | 9279f84 |
 | Channels between tiles | at most 10 um | 7.248 um between columns, 7.68 um between rows | top-place-2 | b12e8f2 |
 | M6 tracks kept free | one third | 33.3%, in full-width bands | top-place-2 | b12e8f2 |
@@ -57,11 +62,12 @@ on its frozen outline, and the project's own checks of the tile.
 
 Open, with the items that sign-off measures in signoff/pending:
 
-- The top: routed with one router marker (an M4 spacing marker at u_tile_15's west edge), setup
-  -142.6 ps and hold -10.5 ps in the flow's final report, and no sign-off run yet. The flat timing
-  of both levels, the IR split and the top's scan shift simulation wait for that run; the trace of
-  the top's nine chains passes, but Verilator refuses the netlist because each lockup latch's
-  output net has the latch's name.
+- The top: one router marker (an M4 spacing marker at u_tile_15's west edge), setup -142.6 ps and
+  hold -10.5 ps at SS, and a first sign-off run without a verdict (signoff-top-1). The top's DRC
+  and IR drop, the flat timing of both levels and the IR split wait for a finished run.
+- Each lockup latch's output net carries the latch's name, which leaves those 64 nets without
+  parasitics in sign-off and stops Verilator. The top's chains shift clean on a copy with those
+  nets renamed, and the stitch script now names them apart for the next build.
 - The tree's spread of clock latency at the top's registers (about 200 ps at SS) costs about 11,000
   hold buffers after the tree, and puts port registers outside the window around the mean arrival.
   The registers that describe the next beat, fixed beside the elem_valid pin in the die's
