@@ -38,8 +38,11 @@ the routed top, and their rows are gone from signoff/pending. The top's LVS is c
     fail hold/func/FF: -0.007876 ns (at least 0), elem_valid to u_sequencer.elem_ready$_DFF_P_/D; 9 of 12368 endpoints miss
     fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: _04650_ and inst:u_tile_15 at 11.633 32.076 um
     fail port_skew/func/SS/clk: 0.12208 ns (at most 0.04445), u_sequencer.offer_in_range[5]$_DFF_P_/CLK at 0.697, mean 0.5749; 20 of 1508 port registers over
+    fail slew/func/TT: 313.28 ps (at most 60), u_sequencer.offer_in_range[5]$_DFF_P_/CLK; 112 of 4560 pins over
 
-The hold items of mode shift equal those of func. The 64 nets without parasitics are the outputs of
+The hold items of mode shift equal those of func. The next-beat registers, fixed in the die's
+north-west corner, are the worst on both port skew and clock-pin slew: the tree reaches that corner
+late and slowly, which also explains their setup and hold misses on elem_valid. The 64 nets without parasitics are the outputs of
 the lockup latches, which carry the latch's own name; the same name stops the Verilator model of
 the scan shift check. flow/scripts/top_scan_stitch.tcl now names those nets apart, for the next
 build.

@@ -13,8 +13,8 @@ gave SIGNOFF PASS (runs/signoff-tile-3.rst). The top (vru_top) is routed on its 
 outline and has a GDS, with one router marker left (runs/top-route-1.rst). Its first sign-off run
 (runs/signoff-top-1.rst) was stopped with the session before its verdict: it had passed LVS, the
 grid, placement, macros, antennas, corners and the constraints checks, and failed setup by 142.6 ps
-and hold by 10.5 ps at SS, port skew, slew on a few pins and the parasitics of the 64 lockup-latch
-nets. The unit as a whole is not signed off.
+and hold by 10.5 ps at SS, port skew, clock-pin slew, slew on a few data pins and the parasitics of
+the 64 lockup-latch nets. The unit as a whole is not signed off.
 
 RTL freeze is declared. The RTL and the outline of both levels (doc/plan.rst, sections Floorplan and
 RTL freeze) are frozen from commit d475249 on, and a later RTL change needs a reason from a report,
