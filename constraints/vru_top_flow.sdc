@@ -23,9 +23,11 @@ set_clock_uncertainty -from [get_clocks reg_clk] -to [get_clocks clk] -hold 38
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Hold every pin to the kit's slew limit, the tile pins too, whose view
-# has none, so that repair buffers the scan links between the tiles
-set_max_transition 320 [current_design]
+# Hold every pin 30 ps inside the kit's slew limit of 320 ps, the tile pins
+# too, whose view has none, so that repair buffers the scan links between
+# the tiles. Routed nets came out up to 9 ps slower than the flow's estimate
+# of them (signoff-top-1).
+set_max_transition 290 [current_design]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

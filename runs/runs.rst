@@ -38,6 +38,7 @@ top G13               global route     -250.1    -         +5.9      0          
 top R1                detailed route   -         -         -         -           1      -         top-route-1
 top R1                extracted (flow) -142.6    -1,234    -10.5     -           1      -         top-route-1
 top R1                sign-off, SS     -142.6    -993      -10.5     -           1      -         signoff-top-1
+top R1                sign-off, full   -142.6    -993      -10.5     -           705    3,505     signoff-top-2
 ====================  ===============  ========  ========  ========  ==========  =====  ========  ========================
 
 The bench and mutant runs are in function-1, and the lane count in lanes-1.

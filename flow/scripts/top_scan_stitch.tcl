@@ -114,8 +114,24 @@ proc shares {flops count} {
   return $result
 }
 
+# Deal a region's flip-flops from east to west to its chains in turn, so
+# that every share starts at the region's east end, beside the last lockup
+# latch of its row, and runs the region's whole length. Shares cut by
+# height alone could start far to the west where the lowest band holds
+# only the west region's overflow (a 480 um link in the first pass).
+proc deal {flops count} {
+  set result [lrepeat $count {}]
+  set index 0
+  foreach entry [lsort -integer -decreasing -index 1 $flops] {
+    set share [expr {$index % $count}]
+    lset result $share [concat [lindex $result $share] [list $entry]]
+    incr index
+  }
+  return $result
+}
+
 # Give each region along the rows chains in proportion to its flip-flops,
-# and cut it into one thin share a chain, north first, so that the north
+# and deal it to them from east to west, north first, so that the north
 # row's chains take the northern shares. A share runs from east to west,
 # from beside the last lockup latch of its row to the west region, where
 # each chain then takes one share of the west region's flip-flops.
@@ -138,8 +154,8 @@ foreach entry [lsort -real -decreasing -index 1 $remainders] {
 }
 set row_shares {}
 foreach region $regions count $counts {
-  foreach share [shares $region_flops($region) $count] {
-    lappend row_shares [lmap entry [lsort -integer -decreasing -index 1 $share] {lindex $entry 0}]
+  foreach share [deal $region_flops($region) $count] {
+    lappend row_shares [lmap entry $share {lindex $entry 0}]
   }
 }
 set west_shares [lmap share [shares $region_flops(west) $core_chains] {lmap entry $share {lindex $entry 0}}]
@@ -196,6 +212,19 @@ proc end_chain {chain previous last} {
   [$far findITerm Y] connect $net
 }
 
+# Start a chain at its port through a buffer beside the port, so that no
+# scan input meets a flip-flop or a tile directly
+proc port_buffer {chain} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm scan_in\[$chain\]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_in_buffer_$chain]
+  [$buffer findITerm A] connect [scan_input_net $chain]
+  lassign [$port getFirstPinLocation] found x y
+  $buffer setLocation $x [expr {$y + round(1.0 * [$block getDbUnitsPerMicron])}]
+  $buffer setPlacementStatus PLACED
+  return [output_net [$buffer findITerm Y] scan_in_link_$chain]
+}
+
 # Stitch the core chains. Chain k runs from scan_in[k] through tile chain
 # k mod 4 of every tile of its row, west to east (the north row for chains
 # 0 to 3), then back west through its share of the top's flip-flops along
@@ -206,7 +235,7 @@ set total 0
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set row [expr {$chain < $core_chains / 2 ? $north_row : $south_row}]
   set tile_chain [expr {$chain % ($core_chains / 2)}]
-  set previous [scan_input_net $chain]
+  set previous [port_buffer $chain]
   set index 0
   foreach tile $row {
     link_input [$tile findITerm scan_in\[$tile_chain\]] $previous
@@ -229,7 +258,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 
 # Stitch the register clock's chain alone
 set chain $core_chains
-set previous [scan_input_net $chain]
+set previous [port_buffer $chain]
 set ordered [snake $register_flops 4.0]
 foreach inst $ordered {
   link_input [$inst findITerm SI] $previous

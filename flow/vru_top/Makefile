@@ -159,12 +159,12 @@ $(TOP_REPORTS)/3_top_timing.rpt: $(STAMPS)/report.sha
 	  openroad -no_init -threads $(NUM_CORES) -gui -exit $(SCRIPTS)/top_report.tcl 2>&1 | tee $(TOP_LOGS)/3_top_report.log
 
 # Clock tree and timing repair at both corners
-CTS_SETTINGS = PRE_CTS_TCL CTS_CLUSTER_SIZE SKIP_CTS_REPAIR_TIMING POST_CTS_TCL TOP_FLOW_SDC SLOW_LIB_FILES FAST_LIB_FILES
+CTS_SETTINGS = PRE_CTS_TCL CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL TOP_FLOW_SDC SLOW_LIB_FILES FAST_LIB_FILES
 
 $(STAMPS)/cts.sha: $(TOP_RESULTS)/3_place.odb $(VIEWS)/vru_tile_fast.lib FORCE
 	$(call update_stamp,$(TOP_RESULTS)/3_place.odb $(VIEWS)/vru_tile_slow.lib $(VIEWS)/vru_tile_fast.lib \
 	  $(PROJECT_DIR)/constraints/vru_top_flow.sdc \
-	  $(addprefix $(SCRIPTS)/,top_cts_wires.tcl top_cts_repair.tcl top_clock_balance.tcl top_clock_report.tcl),$(call top_values,$(CTS_SETTINGS)))
+	  $(addprefix $(SCRIPTS)/,top_cts_wires.tcl top_cts_repair.tcl top_register_taps.tcl top_clock_balance.tcl top_clock_report.tcl),$(call top_values,$(CTS_SETTINGS)))
 
 cts: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha

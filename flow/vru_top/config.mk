@@ -79,11 +79,17 @@ export HOLD_SLACK_MARGIN = 12
 endif
 
 # Clock tree to the tile clock pins and the top's registers. The tree
-# builder puts the tiles on a tree of their own and balances it with the
-# insertion delay of the tile's view. Timing is repaired after the flow
-# constraints are read again with the tree built.
+# builder puts the tiles and the clock gates on a tree of their own and
+# balances it with the insertion delay of the tile's view. After it, the
+# registers that no clock gate drives get leaves of their own beside them
+# (flow/scripts/top_register_taps.tcl), reg_clk is delayed to clk's mean,
+# and timing is repaired after the flow constraints are read again with
+# the tree built.
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts_wires.tcl
-export CTS_CLUSTER_SIZE = 20
+# Tiles and clock gates in clusters of at most 60 um, so that a leaf of
+# their tree clocks neighbours only
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_repair.tcl
 export TOP_FLOW_SDC = $(PROJECT_DIR)/constraints/vru_top_flow.sdc
