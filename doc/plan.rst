@@ -257,6 +257,13 @@ From clk to reg_clk, from reg_clk to clk   57              38
 A flag event in the clk domain is held for two clk cycles so that exactly one reg_clk edge takes it
 into FLAGS. The sequencer uses CTRL.ENABLE as a timed level.
 
+At the top, the tree builder's tree reaches the tile clock pins and the clock gates, balanced with
+the insertion delay of the tile's view. The top's registers that no clock gate drives (about 170)
+get leaves of their own after it: groups of at most 16 within 40 um squares, each with a leaf
+buffer beside it, fed from the nearest leaf net of that tree through delay stages that bring the
+group within 10 ps of the gated registers' mean arrival at the slow corner. reg_clk is then
+delayed at its port to clk's mean arrival.
+
 Resets
 ------
 
@@ -302,11 +309,15 @@ repair sees the shift paths through the clock gates. Only the sign-off modes fix
 analysis. Each tile has four chains. The top joins the tile chains and its other clk flip-flops
 into eight chains on clk (eight tile chains each at 16 lanes) and puts the reg_clk flip-flops into a
 ninth chain. Chain k enters the first tile of its row (the north row for chains 0 to 3) at scan_in[k]
-on the south edge, passes tile chain k mod 4 of every tile of that row from west to east, and comes
-back west through a thin share of the top's flip-flops along the rows and a share of the west
-region to scan_out[k]. A lockup latch (DLLx1, transparent while clk is low) follows each tile on
-the chain, where the chain passes from the tile's clock tree to the next tree, which gives 64 latches
-at 16 lanes.
+on the south edge through a buffer beside the port, passes tile chain k mod 4 of every tile of that
+row from west to east, and comes back west through a share of the top's flip-flops along the rows
+and a share of the west region to scan_out[k]. Each region along the rows (north strip, middle
+channel, south strip) gets chains in proportion to its flip-flops and deals them to those chains in
+turn from east to west, so that every share starts beside the row's last tile. A lockup latch
+(DLLx1, transparent while clk is low) follows each tile on the chain, where the chain passes from
+the tile's clock tree to the next tree, which gives 64 latches at 16 lanes. The latches after a
+tile are clocked from that tile's clock net through a buffer of their own, so that they close
+before the tile's delayed edge launches its next bit.
 
 Floorplan
 ---------
@@ -374,7 +385,8 @@ On the tile's south edge, bit i of lane_sum, node_a, node_b and node_sum stand s
 the valid and flag pins at the centre of the edge. A level-1 hop register in the middle channel
 therefore lies under both its source pin and its tile pin, and no bus runs sideways in the channel.
 
-The tile routes on M1 to M6. The top routes its signals on M1 to M7 and carries power on M8 and M9.
+The tile routes on M1 to M6. The top routes its signals on M1 to M7 and carries power on M7 (one
+strap under each M9 strap), M8 and M9.
 Over a tile the top can route only on M7, which is vertical, so the east-west top routes run in
 the strips or the middle channel. A south tile's lane sum reaches the middle channel on M7 over that
 tile. The unit keeps a third of the M6 tracks (64 nm pitch, horizontal) free for the core's
@@ -387,8 +399,10 @@ Power
 -----
 
 The tile has M1 rails, M2 followpins, M5 straps and M6 straps outside the reserved bands. Its supply
-pins are its M6 straps. The top carries power on M8 and M9 only and drops stacked vias through M7 onto
-the tiles' M6 straps and onto the grid of the top's cells. The 3% static IR-drop limit of the
+pins are its M6 straps. The top has M9 pairs over every tile and channel, an M7 strap of 0.544 um
+under each M9 strap, and M8 pairs across the die every 23.04 um, joined layer by layer, and drops
+vias from its M7 straps onto the tiles' M6 straps and onto the grid of the top's cells. (A stack of
+vias straight from M9 to M6 leaves M7 landings wider than the kit's 640 nm.) The 3% static IR-drop limit of the
 specification is shared between the levels, because their drops add. The tile may drop 1% and the
 top 2%, fed at the supply points that the top's sign-off configuration lists.
 

@@ -224,23 +224,61 @@ proc build_register_taps {port} {
     }
   }
 
-  # A leaf buffer beside each group, fed from the nearest tap point
+  # The lockup latches after each tile take the tile's own clock: a latch
+  # holds the tile's last scan bit while the clock is low, and so must close
+  # at the rising edge before that edge, delayed by the tile's tree, has
+  # launched the next bit. On the mean arrival of the top's registers, some
+  # 150 ps after the tile's clock pin, the global route's repair found 40 ps
+  # hold misses at every latch.
+  set registers {}
+  set latch_groups [dict create]
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set tile ""
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      set data [[$inst findITerm D] getNet]
+      foreach driver [expr {$data eq "NULL" ? {} : [$data getITerms]}] {
+        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "vru_tile"} {
+          set tile [$driver getInst]
+        }
+      }
+    }
+    if {$tile eq ""} {
+      lappend registers $iterm
+    } else {
+      dict lappend latch_groups [$tile getName] $iterm
+    }
+  }
+
+  # A leaf buffer beside each group, fed from the nearest tap point, or for
+  # the latches from their tile's clock net
   set index 0
   set leaves {}
-  foreach group [register_taps::groups $sinks] {
+  set latch_leaves 0
+  set groups [lmap group [register_taps::groups $registers] {list $group ""}]
+  dict for {tile group} $latch_groups {
+    lappend groups [list $group [[[$block findInst $tile] findITerm clk] getNet]]
+  }
+  foreach entry $groups {
+    lassign $entry group best
     set xs [lmap iterm $group {lindex [register_taps::centre [$iterm getInst]] 0}]
     set ys [lmap iterm $group {lindex [register_taps::centre [$iterm getInst]] 1}]
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    set best ""
-    set distance Inf
-    foreach point $points {
-      lassign $point net px py
-      set d [expr {abs($px - $x) + abs($py - $y)}]
-      if {$d < $distance} {
-        set distance $d
-        set best $net
+    if {$best eq ""} {
+      set distance Inf
+      foreach point $points {
+        lassign $point net px py
+        set d [expr {abs($px - $x) + abs($py - $y)}]
+        if {$d < $distance} {
+          set distance $d
+          set best $net
+        }
       }
+      set balance 1
+    } else {
+      set balance 0
+      incr latch_leaves
     }
     set leaf_net [register_taps::make_net register_leaf_$index]
     foreach iterm $group {
@@ -253,10 +291,13 @@ proc build_register_taps {port} {
     [$leaf findITerm A] disconnect
     [$leaf findITerm A] connect $best
     odb::dbNet_destroy $input
-    lappend leaves [list $index $leaf $group $best $x $y 0]
+    if {$balance} {
+      lappend leaves [list $index $leaf $group $best $x $y 0]
+    }
     incr index
   }
-  puts [format "Register taps: %d groups of at most %d sinks" [llength $leaves] $group_size]
+  puts [format "Register taps: %d groups of at most %d registers, and %d groups of latches on their tiles' clocks" \
+    [llength $leaves] $group_size $latch_leaves]
 
   # Bring each group to the gated registers' mean arrival with stages of
   # delay between its tap and its leaf
