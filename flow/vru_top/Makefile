@@ -193,7 +193,7 @@ $(TOP_RESULTS)/5_route.odb: $(STAMPS)/route.sha
 
 # Metal fill and the final report on extracted parasitics
 $(STAMPS)/final.sha: $(TOP_RESULTS)/5_route.odb FORCE
-	$(call update_stamp,$(TOP_RESULTS)/5_route.odb $(addprefix $(SCRIPTS)/,top_power_rc.tcl top_final_report.tcl top_clock_report.tcl), \
+	$(call update_stamp,$(TOP_RESULTS)/5_route.odb $(addprefix $(SCRIPTS)/,top_pre_final.tcl top_power_rc.tcl top_net_names.tcl top_final_report.tcl top_clock_report.tcl), \
 	  $(call top_values,PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL))
 
 final: $(TOP_RESULTS)/6_final.odb

@@ -50,7 +50,7 @@ export MACRO_ROWS_HALO_Y = 0.81
 # straps and the strips' own grid, and the reserved M6 bands
 export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL = $(TOP_SCRIPTS)/top_bands.tcl
-export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_power_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_pre_final.tcl
 
 # Routing layers: M7 is the only one over the tiles
 export MIN_ROUTING_LAYER = M2
