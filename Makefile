@@ -64,7 +64,7 @@ top-place:
 	$(MAKE) -C flow/vru_top place report NUM_CORES=$(CORES)
 
 top-final:
-	$(MAKE) -C flow/vru_top views synth plan floorplan place report cts grt route final gds picture NUM_CORES=$(CORES)
+	$(MAKE) -C flow/vru_top views synth plan floorplan place report cts grt route eco final gds picture NUM_CORES=$(CORES)
 
 # Floorplan and scan targets
 check-floorplan-tile:

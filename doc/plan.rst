@@ -395,6 +395,13 @@ the same bands free inside its outline, and its abstract shows them free. The to
 area outside the tiles. The tile row pitch is a multiple of the band period, so that the bands of both rows line
 up. The tile's long routes therefore go to M4 and M5.
 
+Detailed routing can move clock arrivals enough to leave a short path a few ps under the hold margin
+that global route met. The top's flow therefore ends routing with an ECO stage on the routed
+database: it extracts the parasitics, times both corners and, while the worst hold slack is under 4
+ps, swaps clock buffers on the worst hold paths between LVT and SLVT (an earlier capture or a later
+launch), keeping the worst setup slack at 5 ps or more. The two flavours share their layout but for
+the threshold-voltage layer, so no wire changes.
+
 Power
 -----
 

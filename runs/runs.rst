@@ -39,6 +39,12 @@ top R1                detailed route   -         -         -         -          
 top R1                extracted (flow) -142.6    -1,234    -10.5     -           1      -         top-route-1
 top R1                sign-off, SS     -142.6    -993      -10.5     -           1      -         signoff-top-1
 top R1                sign-off, full   -142.6    -993      -10.5     -           705    3,505     signoff-top-2
+top R2                placement        +35.5     0         -         -           -      2,245     top-route-2
+top R2                clock tree       +3.9      -         +4.8      -           -      -         top-route-2
+top R2                global route     -36.7     -         +8.2      0           -      -         top-route-2
+top R2                detailed route   -         -         -         -           0      -         top-route-2
+top R2                extracted (flow) +7.1      0         -16.1     -           0      -         top-route-2
+top R2                sign-off, full   +7.1      0         -16.2     -           0      3,509     signoff-top-3
 ====================  ===============  ========  ========  ========  ==========  =====  ========  ========================
 
 The bench and mutant runs are in function-1, and the lane count in lanes-1.

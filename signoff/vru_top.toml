@@ -25,12 +25,16 @@ lef = "build/vru_tile/views/vru_tile.lef"
 gds = "build/vru_tile/results/asap7/vru_tile/base/6_final.gds"
 lib = { slow = "build/vru_tile/views/vru_tile_slow.lib", typical = "build/vru_tile/views/vru_tile_typical.lib", fast = "build/vru_tile/views/vru_tile_fast.lib" }
 
-# Scan flops and chains come from the layout flow
+# Scan flops and chains come from the layout flow. The RTL ties each tile's
+# scan_in to 0, and the chains drive it from the lockup latch or flip-flop
+# before the tile. With scan_en at 0 the tile reads no scan_in, as the
+# tile's own equivalence check proves with scan_in free, so the top's
+# comparison holds those pins at the RTL's 0.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops and stitched into chains after placement"
+reason = "flops are swapped for scan flops and stitched into chains after placement, through the tiles' scan inputs"
 
 # Scan ports in the functional mode, where scan_en holds every chain still:
 # the core chains on clk and the register chain on reg_clk, at the port
@@ -52,6 +56,21 @@ output_ns = [0.0, 0.89]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch on the core clock follows each tile chain, so that the skew between the tiles' trees and the top's cannot break hold in shift"
+
+# Register bits that the register map fixes (Erfurt-VRU interface,
+# section Registers): bit 0 of both responses (OKAY 00, SLVERR 10), and the
+# read data bits that are 0 in CTRL, FLAGS and INFO at 16 lanes
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[3]", "s_axi_rdata[7]", "s_axi_rdata[8]", "s_axi_rdata[9]", "s_axi_rdata[10]", "s_axi_rdata[11]", "s_axi_rdata[12]", "s_axi_rdata[13]", "s_axi_rdata[14]", "s_axi_rdata[15]", "s_axi_rdata[17]", "s_axi_rdata[18]", "s_axi_rdata[19]", "s_axi_rdata[20]", "s_axi_rdata[21]", "s_axi_rdata[22]", "s_axi_rdata[23]", "s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[30]", "s_axi_rdata[31]"]
+reason = "at 16 lanes the register map reads these bits as 0 in every register, and a response is OKAY (00) or SLVERR (10)"
+
+# Address and write bits that the register map ignores: byte address bits
+# [1:0], write data outside CTRL's bits [2:0] and [6:4], and strobes [3:1]
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[3]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "registers are word-aligned, only write data bits [2:0] and [6:4] are defined, and only s_axi_wstrb[0] is used"
 
 # Supply bumps, written by flow/top_bumps.py from the frozen outline: one VDD
 # and one VSS point on every M9 pair, in rows 50 um apart

@@ -61,7 +61,7 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $@) changed"; fi
 endef
 
-.PHONY: all views lef libs synth plan floorplan place report cts grt route final gds picture clean_top FORCE
+.PHONY: all views lef libs synth plan floorplan place report cts grt route eco final gds picture clean_top FORCE
 all: views place report
 
 # Tile abstract views
@@ -187,9 +187,22 @@ ROUTE_SETTINGS = DETAILED_ROUTE_ARGS PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL
 $(STAMPS)/route.sha: $(TOP_RESULTS)/5_1_grt.odb FORCE
 	$(call update_stamp,$(TOP_RESULTS)/5_1_grt.odb,$(call top_values,$(ROUTE_SETTINGS)))
 
-route: $(TOP_RESULTS)/5_route.odb
-$(TOP_RESULTS)/5_route.odb: $(STAMPS)/route.sha
-	$(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+route: $(TOP_RESULTS)/5_3_fillcell.odb
+$(TOP_RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
+	$(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+# ECO on the routed database: threshold-voltage swaps of clock buffers
+# where the extracted parasitics leave hold under the margin
+# (flow/scripts/top_eco.tcl)
+ECO_SETTINGS = ECO_HOLD_MARGIN ECO_SETUP_FLOOR ECO_MAX_SWAPS RCX_RULES
+
+$(STAMPS)/eco.sha: $(TOP_RESULTS)/5_3_fillcell.odb FORCE
+	$(call update_stamp,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.sdc $(PROJECT_DIR)/constraints/vru_top_flow.sdc \
+	  $(addprefix $(SCRIPTS)/,top_eco.tcl top_net_names.tcl),$(call top_values,$(ECO_SETTINGS)))
+
+eco: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_route.odb: $(STAMPS)/eco.sha
+	$(ORFS_TOP) run RUN_SCRIPT=$(SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Metal fill and the final report on extracted parasitics
 $(STAMPS)/final.sha: $(TOP_RESULTS)/5_route.odb FORCE

@@ -69,10 +69,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 
 # Timing at the slow and the fast corner from the clock tree on, each with
 # the tile's view of that corner. The stages before the tree time the slow
-# corner alone.
+# corner alone. The ECO stage after detailed routing runs as the goal run.
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/vru_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/vru_tile_fast.lib
-ifneq ($(filter do-4_% do-5_% do-6_%,$(MAKECMDGOALS)),)
+ifneq ($(filter do-4_% do-5_% do-6_% run,$(MAKECMDGOALS)),)
 export CORNERS = slow fast
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 12
@@ -102,3 +102,10 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route_report.tcl
 export POST_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_report.tcl
 export TILE_GDS ?= $(PROJECT_DIR)/build/vru_tile/results/asap7/vru_tile/base/6_final.gds
 export ADDITIONAL_GDS = $(TILE_GDS)
+
+# ECO on the routed database (flow/scripts/top_eco.tcl): LVT and SLVT swaps
+# of clock buffers on the worst hold paths until the worst hold slack on
+# extracted parasitics reaches the margin, with setup kept at its floor
+export ECO_HOLD_MARGIN = 4
+export ECO_SETUP_FLOOR = 5
+export ECO_MAX_SWAPS = 30
