@@ -18,8 +18,11 @@
 # registers first: LVT to SLVT on the capture clock's path (an earlier
 # capture) and SLVT to LVT on the launch clock's path (a later launch).
 #
-# Input 5_3_fillcell.odb (detailed route and fill cells); output
-# 5_route.odb, which the final stage reads.
+# Extraction drops the detailed router's patches from the database, so this
+# session writes only the list of swaps (objects/5_4_eco_swaps.tcl), and
+# flow/scripts/top_eco_apply.tcl applies it to 5_3_fillcell.odb (detailed
+# route and fill cells) in a session of its own and writes 5_route.odb,
+# which the final stage reads.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -169,6 +172,7 @@ proc swap_candidates {end} {
 # setup slack stays at its floor. Path objects go stale once a cell is
 # swapped, so only pins and instances are kept across a swap.
 set swaps 0
+set applied {}
 while {$swaps < $max_swaps} {
   set hold [worst min]
   set setup [worst max]
@@ -211,6 +215,7 @@ while {$swaps < $max_swaps} {
     break
   }
   lassign $kept inst from master end_name before after new_hold new_setup
+  lappend applied [list [$inst getName] $from $master]
   incr swaps
   puts [format "ECO swap %d: %s %s to %s, %s %.1f to %.1f ps, worst hold %.1f to %.1f ps, worst setup %.1f ps" \
     $swaps [$inst getName] $from $master $end_name $before $after $hold $new_hold $new_setup]
@@ -221,4 +226,10 @@ if {[worst min] < 0} {
   puts [format "ECO: hold still misses by %.1f ps" [worst min]]
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+set out [open $::env(OBJECTS_DIR)/5_4_eco_swaps.tcl w]
+puts $out "# Threshold-voltage swaps of the ECO, written by flow/scripts/top_eco.tcl:"
+puts $out "# instance, master before, master after"
+foreach item $applied {
+  puts $out "eco_swap [list {*}$item]"
+}
+close $out

@@ -198,11 +198,12 @@ ECO_SETTINGS = ECO_HOLD_MARGIN ECO_SETUP_FLOOR ECO_MAX_SWAPS RCX_RULES
 
 $(STAMPS)/eco.sha: $(TOP_RESULTS)/5_3_fillcell.odb FORCE
 	$(call update_stamp,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.sdc $(PROJECT_DIR)/constraints/vru_top_flow.sdc \
-	  $(addprefix $(SCRIPTS)/,top_eco.tcl top_net_names.tcl),$(call top_values,$(ECO_SETTINGS)))
+	  $(addprefix $(SCRIPTS)/,top_eco.tcl top_eco_apply.tcl top_net_names.tcl),$(call top_values,$(ECO_SETTINGS)))
 
 eco: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_route.odb: $(STAMPS)/eco.sha
 	$(ORFS_TOP) run RUN_SCRIPT=$(SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_TOP) run RUN_SCRIPT=$(SCRIPTS)/top_eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 
 # Metal fill and the final report on extracted parasitics
 $(STAMPS)/final.sha: $(TOP_RESULTS)/5_route.odb FORCE
