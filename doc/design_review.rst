@@ -70,10 +70,10 @@ and the plan was fixed as their rows say. A second reading of the plan gave S1 t
        sign-off modes fix it by case analysis.
      - sign-off timing in mode shift at the FF corner, the scan shift simulation through all
        chains
-     - open: the tile's shift mode meets hold at FF by 9.0 ps (signoff-tile-3) and its four
-       chains shift clean in the scan shift simulation (make scan-shift-tile); the top's nine
-       chains shift clean on a copy of its netlist with the latch nets renamed (top-route-1), and
-       its shift mode misses hold by 10.5 ps at SS (signoff-top-1)
+     - closed: the tile's shift mode meets hold at FF by 9.0 ps (signoff-tile-3) and its four
+       chains shift clean (make scan-shift-tile); the top's shift mode meets hold at every corner
+       (signoff-top-5) and its nine chains shift clean on its final netlist (make
+       scan-shift-top, top-eco-1)
    * - R7
      - A 75 um tile holds 3,262 um\ :sup:`2` at 58%. Scan and the growth to the routed tile give
        3,633 to 4,171 um\ :sup:`2`, which is 65 to 74%.
@@ -109,9 +109,9 @@ and the plan was fixed as their rows say. A second reading of the plan gave S1 t
        ports. The constraints of the flow and of sign-off add it to the setup and hold uncertainty
        between the two clocks.
      - the constraints, the sign-off timing runs
-     - open: the constraints hold the allowance; the top's first sign-off run (signoff-top-1)
-       misses hold by 10.5 ps at SS on flag_event[2] to u_regs.flags[2], a path from clk to
-       reg_clk
+     - closed: the constraints hold the allowance, and the top meets hold at every corner in
+       sign-off with it (signoff-top-5), after the ECO of top-eco-1 mended the flag register's
+       clk to reg_clk path (-16.2 ps at SS in signoff-top-3)
 
 A finding is closed when the test or run named in its row passes on the project's build, and
 its status then names that run. A test that cannot run leaves the finding open. Later work that

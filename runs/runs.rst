@@ -45,6 +45,8 @@ top R2                global route     -36.7     -         +8.2      0          
 top R2                detailed route   -         -         -         -           0      -         top-route-2
 top R2                extracted (flow) +7.1      0         -16.1     -           0      -         top-route-2
 top R2                sign-off, full   +7.1      0         -16.2     -           0      3,509     signoff-top-3
+top R2 ECO            extracted (flow) +23.6     0         -0.8      -           -      -         top-eco-1
+top R2 ECO            sign-off, full   +21.0     0         +0.8      -           0      3,509     signoff-top-5
 ====================  ===============  ========  ========  ========  ==========  =====  ========  ========================
 
 The bench and mutant runs are in function-1, and the lane count in lanes-1.

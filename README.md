@@ -8,13 +8,14 @@ top (vru_top) that holds the spine, the sequencer and the AXI4-Lite registers.
 
 ![Routed top: sixteen tiles in two rows of eight, the west region at the left](runs/vru_top_routed.png)
 
-The design is not signed off. The tile (vru_tile) is: its full sign-off run on the frozen outline
-gave SIGNOFF PASS (runs/signoff-tile-3.rst). The top (vru_top) is routed on its frozen
-outline and has a GDS, with one router marker left (runs/top-route-1.rst). Its first sign-off run
-(runs/signoff-top-1.rst) was stopped with the session before its verdict: it had passed LVS, the
-grid, placement, macros, antennas, corners and the constraints checks, and failed setup by 142.6 ps
-and hold by 10.5 ps at SS, port skew, clock-pin slew, slew on a few data pins and the parasitics of
-the 64 lockup-latch nets. The unit as a whole is not signed off.
+The tile (vru_tile) and the top (vru_top) each have a GDS and a full sign-off run on their frozen
+outlines. The tile's gave SIGNOFF PASS (runs/signoff-tile-3.rst, and again on the
+rebuild, runs/top-route-2.rst). The top's latest run, on the routed top after an ECO of 30
+threshold-voltage swaps in its clock network, gave SIGNOFF PASS (runs/signoff-top-5.rst). The
+project's own flat timing of both levels still misses, by 10.2 ps of setup at SS and 5.1 ps of hold
+at FF on the paths between u_tile_8 and the hop registers beside it, which the tile's Liberty view
+times more kindly than the flat netlist (runs/top-eco-1.rst). The unit is therefore not yet signed
+off as a whole: that miss stands in signoff/pending.
 
 RTL freeze is declared. The RTL and the outline of both levels (doc/plan.rst, sections Floorplan and
 RTL freeze) are frozen from commit d475249 on, and a later RTL change needs a reason from a report,
@@ -39,13 +40,15 @@ a review or a failing test. Line and branch coverage runs in CI from the freeze 
 | Tile scan chains | every flip-flop on a chain that shifts | 4 chains of 317 and 318, clean | make scan-shift-tile | b071bdb |
 | Control outputs after reset | known | known after both resets | make reset-x | efcc841 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff-tile-3 | b071bdb |
-| Top setup / hold, extracted | met at SS / FF | -142.6 ps at SS / -10.5 ps at SS, -7.9 ps at FF (open) | signoff-top-1 | e3931e7 |
-| Top port skew | within 44.45 ps of the mean | 122.1 ps (open) | signoff-top-1 | e3931e7 |
-| Top LVS | clean | clean | signoff-top-1 | e3931e7 |
-| Top router markers | none | 1 (M4 spacing at a tile edge, open) | top-route-1 | 9279f84 |
-| Top sign-off | SIGNOFF PASS | first run unfinished (open) | signoff-top-1 | e3931e7 |
-| Top scan chains | every flip-flop on a chain that shifts | 9 chains of up to 3,156 flip-flops, all 24,896 cells on them, shift clean on a copy with the latch nets renamed (open) | top-route-1 | e3931e7 |
-| SLVT share, routed top | at most 25% of cells | 0.86% | top-route-1 | 9279f84 |
+| Top setup / hold, extracted | met at SS / FF | setup +21.0 ps at SS, +116.5 at TT, +163.1 at FF; hold +1.7 ps at SS, +3.3 at TT, +0.8 at FF (func and shift alike) | signoff-top-5 | ad61c8c |
+| Top port skew | within 44.45 ps of the mean | 40.7 ps | signoff-top-5 | ad61c8c |
+| Top DRC and LVS | no marker beyond a stock block's | 0 (183 of 912 windows) and 0 | signoff-top-5 | ad61c8c |
+| Top router markers | none | 0 | top-route-2 | 7512ea2 |
+| Top static IR drop | 2% (share of 3%) | top 1.44% (VDD) and 1.55% (VSS); with the tile's, 1.68% and 1.84% of 3% | signoff-top-5, make check-layout-top | ad61c8c |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-top-5 | ad61c8c |
+| Top scan chains | every flip-flop on a chain that shifts | 9 chains, longest 3,157 flip-flops, all storage cells on them, shift clean | make scan-shift-top | ad61c8c |
+| SLVT share, routed top | at most 25% of cells | 0.77% (199 of 25,969 cells) | make check-layout-top | ad61c8c |
+| Flat timing of both levels | met at SS / FF | setup -10.2 ps at SS, hold -5.1 ps at FF (open) | top-eco-1 | ad61c8c |
 | Channels between tiles | at most 10 um | 7.248 um between columns, 7.68 um between rows | top-place-2 | b12e8f2 |
 | M6 tracks kept free | one third | 33.3%, in full-width bands | top-place-2 | b12e8f2 |
 
@@ -57,27 +60,25 @@ table of runs.
 Closed: the specification (doc/plan.rst, doc/interface.rst, doc/design_review.rst), the reference
 model and its vectors, the RTL of every unit at 16 lanes, the top-level bench (eleven runs, all
 passing on the RTL; the three that test the tile also pass on its synthesized and final netlists),
-the constraints of both levels in modes func and shift, the tile from RTL to GDS with SIGNOFF PASS
-on its frozen outline, and the project's own checks of the tile.
+the constraints of both levels in modes func and shift, both levels from RTL to GDS with SIGNOFF
+PASS on their frozen outlines, and the project's own checks of both levels but flat timing (scan
+shift through all chains, reset, layout targets and IR split, each also seen to fail on its bad
+input).
 
 Open, with the items that sign-off measures in signoff/pending:
 
-- The top: one router marker (an M4 spacing marker at u_tile_15's west edge), setup -142.6 ps and
-  hold -10.5 ps at SS, and a first sign-off run without a verdict (signoff-top-1). The top's DRC
-  and IR drop, the flat timing of both levels and the IR split wait for a finished run.
-- Each lockup latch's output net carries the latch's name, which leaves those 64 nets without
-  parasitics in sign-off and stops Verilator. The top's chains shift clean on a copy with those
-  nets renamed, and the stitch script now names them apart for the next build.
-- The tree's spread of clock latency at the top's registers (about 200 ps at SS) costs about 11,000
-  hold buffers after the tree, and puts port registers outside the window around the mean arrival.
-  The registers that describe the next beat, fixed beside the elem_valid pin in the die's
-  north-west corner, are clocked about 160 ps after the mean, so elem_valid misses setup by about
-  60 to 100 ps behind the hold buffers that its minimum input delay called for (top-place-2).
-- A core chain's thin share of the south strip can start far from the row's last lockup latch (480
-  um on chain 7), which the flow's functional timing, with scan_en free, gives half a cycle
-  (-250 ps at global route).
-- M8 carries only via landings at the top (pdngen refuses M8 straps over M6 straps of the same
-  direction, PDN-0179).
+- Flat timing of both levels (checks/flat_timing.py) misses on the final databases: setup -10.2
+  ps at SS from u_spine.hop[8] into u_tile_8's node adder, and hold -5.1 ps at FF from u_tile_8's
+  lane sum into u_spine.hop[8] (top-eco-1). The tile's Liberty view, which sign-off and the ECO
+  read, times these paths about 35 ps (setup) and 8 ps (hold) better than the flat netlist.
+- Clock arrivals at the top move between global and detailed routing by up to about 40 ps (the
+  flag register's clk to reg_clk path had +23.8 ps of hold at global route and -16.1 ps after
+  detailed routing), which hold repair at global route cannot see. The ECO on the routed top
+  mends such misses only by swapping clock cells between LVT and SLVT: given the routed top, the
+  detailed router routed every net again rather than only the nets of new hold buffers
+  (top-eco-1).
+- The top's DRC ran on 183 of the die's 912 windows, the share that sign-off samples; the other
+  windows were not checked.
 - The placed total is short of the planned 396,000 cells, because the tile synthesizes to about
   18,600 cells rather than 24,000. Sixteen lanes is the largest count allowed, and the unit is not
   padded.
@@ -97,7 +98,7 @@ levels.
 | `make tile-place` | the tile through placement, with its picture |
 | `make tile-route`, `make tile-final` | the tile through detailed routing, and its GDS |
 | `make top-place` | the tile's views, the top's synthesis, floorplan and placement |
-| `make top-final` | the top through routing to its GDS and picture |
+| `make top-final` | the top through routing, the ECO on the routed database (flow/scripts/top_eco.tcl), its GDS and picture |
 | `make check-floorplan-tile`, `make check-floorplan-top` | the floorplan and scan targets of the placed levels |
 | `make checks` | the project's own checks of the final databases, each with its bad input (checks/README.rst) |
 | `make signoff-tile`, `make signoff` | the tile, or both levels, rebuilt to GDS and signed off, then `make checks` (hours) |
