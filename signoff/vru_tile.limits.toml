@@ -26,3 +26,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Frozen outline: a square tile at 58% utilization, 61.44 um a side
+[[goal]]
+figure = "die_area_um2"
+max = 3775.0

@@ -89,3 +89,9 @@ max = 24
 [[goal]]
 figure = "bench_latency_cycles"
 max = 40
+
+# Frozen outline: two equal rows of eight tiles, channels of at most 10 um,
+# 561.168 x 153.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 86196.0
