@@ -7,6 +7,14 @@ synth = "build/vru_tile/results/asap7/vru_tile/base/1_2_yosys.v"
 odb = "build/vru_tile/results/asap7/vru_tile/base/6_final.odb"
 gds = "build/vru_tile/results/asap7/vru_tile/base/6_final.gds"
 
+# Bench at the tile's own ports. The top bench, which tests the tile where it
+# stands, sees none of them, so this one checks lane_sum and node_sum in
+# every cycle, including those without a valid sum.
+[[extra_bench]]
+top = "vru_tile_tb"
+files = ["tb/vru_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # Functional mode at the core clock
 [[mode]]
 name = "func"
