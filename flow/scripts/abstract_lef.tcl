@@ -1,4 +1,4 @@
-# Tile abstract LEF
+# Abstract LEF with the reserved M6 bands free
 
 foreach lef $::env(ABSTRACT_LEFS) {
   read_lef $lef
@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-# Find the reserved M6 bands, which the tile flow keeps as M6 obstructions
+# Find the reserved M6 bands, which the tile and top flows keep as M6
+# obstructions in the final database
 set bands {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -22,12 +23,12 @@ if {![llength $bands]} {
 }
 puts "Found [llength $bands] reserved M6 bands"
 
-# Write the abstract with every used layer blocked over the whole tile
+# Write the abstract with every used layer blocked over the whole outline
 set bloated $::env(ABSTRACT_LEF).bloated
 write_abstract_lef -bloat_occupied_layers $bloated
 
 # Open the bands in the M6 blockage. The bloated abstract blocks all of M6,
-# and the core's register-file buses must cross the tile in the bands.
+# and the core's register-file buses must cross the block in the bands.
 set free_rows {}
 set low [$die yMin]
 foreach band $bands {
@@ -85,26 +86,35 @@ puts -nonewline $output [join $output_lines "\n"]
 close $output
 file delete $bloated
 
-# Check that no M6 obstruction of the written abstract enters a band
+# Check that no M6 shape of the written abstract, obstruction or pin, enters a band
 set input [open $::env(ABSTRACT_LEF)]
-set text [read $input]
+set lines [split [read $input] "\n"]
 close $input
-regexp {\n\s*OBS\s*\n(.*?)\n\s*END\s*\n} $text -> obstructions
+set section ""
 set layer ""
 set m6_count 0
-foreach line [split $obstructions "\n"] {
-  if {[regexp {LAYER\s+(\S+)} $line -> layer]} {
+set m6_pin_count 0
+foreach line $lines {
+  if {[regexp {^\s*(PIN\s+\S+|OBS)\s*$} $line -> section]} {
+    set layer ""
     continue
   }
-  if {$layer ne "M6" || ![regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+  if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
     continue
   }
-  incr m6_count
+  if {$layer ne "M6" || ![regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+    continue
+  }
+  if {$section eq "OBS"} {
+    incr m6_count
+  } else {
+    incr m6_pin_count
+  }
   foreach band $bands {
     lassign $band band_low band_high
     if {round($y1 * $units) < $band_high && round($y2 * $units) > $band_low} {
-      error "M6 obstruction $x1 $y1 $x2 $y2 enters the band from [expr {double($band_low) / $units}] um"
+      error "M6 shape $x1 $y1 $x2 $y2 of $section enters the band from [expr {double($band_low) / $units}] um"
     }
   }
 }
-puts "Wrote $::env(ABSTRACT_LEF): M6 blocked in $m6_count rows, free in [llength $bands] bands"
+puts "Wrote $::env(ABSTRACT_LEF): M6 blocked in $m6_count rows, $m6_pin_count M6 pin shapes, free in [llength $bands] bands"
