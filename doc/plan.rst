@@ -447,6 +447,35 @@ node_sum_valid, node_sum, node_sum_flags                                        
 scan_en, scan_in, scan_out                              2 ns                       shift mode only
 ======================================================  =========================  ===============================================
 
+Timing view of the tile
+-----------------------
+
+The top is timed through the tile's Liberty view, one for each corner, each written in a session
+with only that corner's cells loaded (flow/scripts/abstract_timing.tcl). OpenROAD's
+write_timing_model gives the starting model, but its arcs are the tile's nominal delays at a clock
+and input slew of 0. It leaves out the 5% derates, and the derate on a first-stage path of about
+650 ps is about 40 ps, so the top saw setup about 40 ps and hold about 15 ps better than the flat
+netlist. The session therefore times the tile again from each port with the flow's derates and no
+uncertainty, budget or exception, and flow/liberty_tables.py writes the results into the model:
+
+- setup and hold of each input against clk as tables over the data slew (5 to 200 ps) and the
+  clock slew (10 to 180 ps), from the derated paths;
+- clk to each output as tables over the clock slew and the load, without derates, since the top
+  derates a macro's delay arcs itself. The latest and the earliest path to an output differ by 11
+  to 30 ps, because the kit gives its cells smaller pin capacitances for the earliest, and one
+  Liberty arc holds one delay. Each output therefore has two arcs, conditioned on clk's level
+  after its edge, which the timer both keeps: the later serves setup and the earlier hold;
+- an output's capacitance is 0. The model gave it the tile's own wire to the port, which the top's
+  timer added to the load that indexes the tables, although the tables already hold that wire.
+
+Beside each view the session writes the mean clock arrival at the tile's registers from its clock
+pin, midway between early and late as the port budgets count it (183.1 ps at SS). The tile
+budgets are compared with the routed top from it (checks/tile_budgets.py), and the top's clock
+report counts the tiles' registers with it.
+
+The view is held to the flat netlist by checks/view_correlation.py, pin by pin, for each class of
+boundary path (checks/README.rst).
+
 Size and lane count
 -------------------
 

@@ -19,5 +19,7 @@ proc write_clock_report {path} {
   puts "Hold TNS [sta::format_time [sta::total_negative_slack_cmd min] 1] ps"
   sta::redirect_file_end
   puts "Wrote the clock and slack report to $path"
+  source $::env(TOP_SCRIPTS)/top_clock_tree.tcl
+  write_clock_tree [file rootname $path]_tree.rpt slow
   puts "Worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 }

@@ -80,14 +80,17 @@ $(VIEWS)/vru_tile.lef: $(STAMPS)/lef.sha
 
 $(STAMPS)/lib_%.sha: FORCE
 	@test -n "$(TILE_ODB)" || { echo "No tile database in $(TILE_RESULTS)"; exit 1; }
-	$(call update_stamp,$(TILE_ODB) $(TILE_SPEF) $(TILE_SDC) $(SCRIPTS)/abstract_timing.tcl $($*_LIBS),echo $(TILE_ODB) $($*_LIBS))
+	$(call update_stamp,$(TILE_ODB) $(TILE_SPEF) $(TILE_SDC) $(SCRIPTS)/abstract_timing.tcl $(PROJECT_DIR)/flow/liberty_tables.py \
+	  $($*_LIBS),echo $(TILE_ODB) $($*_LIBS))
 
-# Write each corner's model in a session of its own
+# Write each corner's model in a session of its own, then put the tile's
+# derated checks and both clock-to-output delays into it
 $(VIEWS)/vru_tile_%.lib: $(STAMPS)/lib_%.sha
 	@mkdir -p $(VIEWS)
 	ABSTRACT_LIBS="$($*_LIBS)" ABSTRACT_ODB=$(TILE_ODB) ABSTRACT_SDC=$(TILE_SDC) ABSTRACT_SPEF=$(TILE_SPEF) \
 	  ABSTRACT_CORNER=$* ABSTRACT_LIB=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(OPENROAD) $(SCRIPTS)/abstract_timing.tcl 2>&1 | tee $(VIEWS)/vru_tile_$*.log
+	python3 $(PROJECT_DIR)/flow/liberty_tables.py --model $@.model --tables $@.tables --out $@
 
 # Top synthesis with the tile as a black box
 RTL = $(shell $(call top_values,VERILOG_FILES) | sed 's/^[A-Z_]*: //')
@@ -159,12 +162,13 @@ $(TOP_REPORTS)/3_top_timing.rpt: $(STAMPS)/report.sha
 	  openroad -no_init -threads $(NUM_CORES) -gui -exit $(SCRIPTS)/top_report.tcl 2>&1 | tee $(TOP_LOGS)/3_top_report.log
 
 # Clock tree and timing repair at both corners
-CTS_SETTINGS = PRE_CTS_TCL CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL TOP_FLOW_SDC SLOW_LIB_FILES FAST_LIB_FILES
+CTS_SETTINGS = PRE_CTS_TCL CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL TOP_FLOW_SDC SLOW_LIB_FILES FAST_LIB_FILES TILE_LATENCY
 
 $(STAMPS)/cts.sha: $(TOP_RESULTS)/3_place.odb $(VIEWS)/vru_tile_fast.lib FORCE
 	$(call update_stamp,$(TOP_RESULTS)/3_place.odb $(VIEWS)/vru_tile_slow.lib $(VIEWS)/vru_tile_fast.lib \
-	  $(PROJECT_DIR)/constraints/vru_top_flow.sdc \
-	  $(addprefix $(SCRIPTS)/,top_cts_wires.tcl top_cts_repair.tcl top_register_taps.tcl top_clock_balance.tcl top_clock_report.tcl),$(call top_values,$(CTS_SETTINGS)))
+	  $(VIEWS)/vru_tile_slow.lib.latency $(PROJECT_DIR)/constraints/vru_top_flow.sdc \
+	  $(addprefix $(SCRIPTS)/,top_cts_wires.tcl top_cts_repair.tcl top_register_taps.tcl top_clock_balance.tcl \
+	  top_clock_report.tcl top_clock_tree.tcl),$(call top_values,$(CTS_SETTINGS)))
 
 cts: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
@@ -174,7 +178,7 @@ $(TOP_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 GRT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL FASTROUTE_TCL
 
 $(STAMPS)/grt.sha: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call update_stamp,$(TOP_RESULTS)/4_cts.odb $(addprefix $(SCRIPTS)/,top_route_setup.tcl top_route_report.tcl top_clock_report.tcl), \
+	$(call update_stamp,$(TOP_RESULTS)/4_cts.odb $(addprefix $(SCRIPTS)/,top_route_setup.tcl top_route_report.tcl top_clock_report.tcl top_clock_tree.tcl), \
 	  $(call top_values,$(GRT_SETTINGS)))
 
 grt: $(TOP_RESULTS)/5_1_grt.odb
@@ -207,7 +211,7 @@ $(TOP_RESULTS)/5_route.odb: $(STAMPS)/eco.sha
 
 # Metal fill and the final report on extracted parasitics
 $(STAMPS)/final.sha: $(TOP_RESULTS)/5_route.odb FORCE
-	$(call update_stamp,$(TOP_RESULTS)/5_route.odb $(addprefix $(SCRIPTS)/,top_pre_final.tcl top_power_rc.tcl top_net_names.tcl top_final_report.tcl top_clock_report.tcl), \
+	$(call update_stamp,$(TOP_RESULTS)/5_route.odb $(addprefix $(SCRIPTS)/,top_pre_final.tcl top_power_rc.tcl top_net_names.tcl top_final_report.tcl top_clock_report.tcl top_clock_tree.tcl), \
 	  $(call top_values,PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL))
 
 final: $(TOP_RESULTS)/6_final.odb

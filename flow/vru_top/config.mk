@@ -93,6 +93,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_repair.tcl
 export TOP_FLOW_SDC = $(PROJECT_DIR)/constraints/vru_top_flow.sdc
+export TILE_LATENCY = $(TILE_VIEWS)/vru_tile_slow.lib.latency
 
 # Global route, with the tree and slack report on its parasitics
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route_setup.tcl

@@ -1,0 +1,192 @@
+# Tile timing view tables
+
+import argparse
+import re
+import sys
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description="Put the tile's derated tables into its timing model.")
+    parser.add_argument("--model", required=True, help="Liberty from write_timing_model")
+    parser.add_argument("--tables", required=True, help="tables from abstract_timing.tcl")
+    parser.add_argument("--out", required=True, help="Liberty to write")
+    return parser.parse_args()
+
+
+def read_tables(path):
+    """Values by (kind, port, edge) and then by (first index, second index)."""
+    values = {}
+    indexes = {"data_slew": set(), "clock_slew": set(), "load": set()}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 7:
+                sys.exit(f"liberty_tables: {path} line {number} has {len(fields)} fields, not 7")
+            kind, port, edge, data_slew, clock_slew, load, value = fields
+            if kind in ("setup", "hold"):
+                key = (float(data_slew), float(clock_slew))
+                indexes["data_slew"].add(key[0])
+                indexes["clock_slew"].add(key[1])
+            elif kind in ("latest", "earliest", "latest_slew", "earliest_slew"):
+                key = (float(clock_slew), float(load))
+                indexes["clock_slew"].add(key[0])
+                indexes["load"].add(key[1])
+            else:
+                sys.exit(f"liberty_tables: {path} line {number} has an unknown kind {kind}")
+            values.setdefault((kind, port, edge), {})[key] = float(value)
+    return values, {name: sorted(items) for name, items in indexes.items()}
+
+
+def matching_brace(text, start):
+    """Index of the brace that closes the one at start."""
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index
+    sys.exit("liberty_tables: unbalanced braces in the model")
+
+
+def index_text(items):
+    return ", ".join(f"{item:g}" for item in items)
+
+
+def table_text(name, template, values, rows, columns, indent):
+    missing = [(row, column) for row in rows for column in columns if (row, column) not in values]
+    if missing:
+        sys.exit(f"liberty_tables: {name} lacks {len(missing)} table points, first {missing[0]}")
+    lines = [f"{indent}{name}({template}) {{"]
+    body = ", \\\n".join(f'{indent}  "' + ", ".join(f"{values[(row, column)]:.5f}" for column in columns) + '"'
+                         for row in rows)
+    lines.append(f"{indent}  values( \\\n{body});")
+    lines.append(f"{indent}}}")
+    return "\n".join(lines)
+
+
+# Setup and hold of an input over data and clock slew, from paths that
+# the tile's derates already cover, since the top derates no check arc
+def input_arcs(port, values, indexes, indent):
+    groups = []
+    for kind, timing_type in (("hold", "hold_rising"), ("setup", "setup_rising")):
+        tables = []
+        for edge in ("rise", "fall"):
+            tables.append(table_text(f"{edge}_constraint", "check_template", values[(kind, port, edge)],
+                                     indexes["data_slew"], indexes["clock_slew"], indent + "  "))
+        groups.append(f'{indent}timing() {{\n{indent}  related_pin : "clk";\n{indent}  timing_type : {timing_type};\n'
+                      + "\n".join(tables) + f"\n{indent}}}")
+    return groups
+
+
+# Clock to output and the port's slew over clock slew and load, nominal,
+# since the top derates a macro's delay arcs. One arc holds one delay, and
+# the latest and earliest paths differ by the kit's smaller pin
+# capacitances for the earliest. Each output therefore gets two arcs,
+# conditioned on clk's level after the edge, which OpenSTA both keeps
+# while no case analysis sets clk: the later serves setup, the earlier hold.
+def output_arcs(port, values, indexes, indent):
+    groups = []
+    for kind, level in (("latest", "clk"), ("earliest", "!clk")):
+        tables = []
+        for edge in ("rise", "fall"):
+            tables.append(table_text(f"cell_{edge}", "delay_template", values[(kind, port, edge)],
+                                     indexes["clock_slew"], indexes["load"], indent + "  "))
+            tables.append(table_text(f"{edge}_transition", "delay_template", values[(f"{kind}_slew", port, edge)],
+                                     indexes["clock_slew"], indexes["load"], indent + "  "))
+        groups.append(f'{indent}timing() {{\n{indent}  related_pin : "clk";\n{indent}  timing_type : rising_edge;\n'
+                      f'{indent}  when : "{level}";\n{indent}  sdf_cond : "{level}";\n' + "\n".join(tables) + f"\n{indent}}}")
+    return groups
+
+
+def group_text(body, name):
+    """The first group called name in body, braces included, or None."""
+    match = re.search(r"\b" + re.escape(name) + r"\s*\([^)]*\)\s*\{", body)
+    if not match:
+        return None
+    end = matching_brace(body, match.end() - 1)
+    return body[match.start():end + 1]
+
+
+def rewrite_pin(port, block, values, indexes):
+    """The pin group with new arcs, or None where the tables don't cover it."""
+    direction = re.search(r"direction\s*:\s*(\w+)", block)
+    if not direction:
+        sys.exit(f"liberty_tables: pin {port} has no direction")
+    first_timing = re.search(r"\n(\s*)timing\(\)\s*\{", block)
+    if not first_timing:
+        return None
+    indent = first_timing.group(1)
+    head = block[:first_timing.start()]
+    if direction.group(1) == "input":
+        if ("setup", port, "rise") not in values:
+            return None
+        groups = input_arcs(port, values, indexes, indent)
+    elif direction.group(1) == "output":
+        if ("latest", port, "rise") not in values:
+            return None
+        # Drop the model's output capacitance, the tile's own wire to the
+        # port, which the top would add to the load that indexes the tables
+        head = re.sub(r"capacitance\s*:\s*[-0-9.eE+]+\s*;", "capacitance : 0.0000;", head, count=1)
+        groups = output_arcs(port, values, indexes, indent)
+    else:
+        return None
+    closing = block[block.rstrip().rfind("}"):]
+    return head + "\n" + "\n".join(groups) + "\n" + indent[:-2] + closing.lstrip()
+
+
+def main():
+    arguments = parse_arguments()
+    text = open(arguments.model).read()
+    values, indexes = read_tables(arguments.tables)
+    for name, items in indexes.items():
+        if len(items) < 2:
+            sys.exit(f"liberty_tables: the tables have {len(items)} values of {name}, too few for an index")
+
+    # Templates for the new tables, after the model's own
+    templates = (
+        "  lu_table_template(check_template) {\n"
+        "    variable_1 : constrained_pin_transition;\n"
+        "    variable_2 : related_pin_transition;\n"
+        f'    index_1("{index_text(indexes["data_slew"])}");\n'
+        f'    index_2("{index_text(indexes["clock_slew"])}");\n'
+        "  }\n"
+        "  lu_table_template(delay_template) {\n"
+        "    variable_1 : input_net_transition;\n"
+        "    variable_2 : total_output_net_capacitance;\n"
+        f'    index_1("{index_text(indexes["clock_slew"])}");\n'
+        f'    index_2("{index_text(indexes["load"])}");\n'
+        "  }\n")
+    anchor = re.search(r"\n(\s*)lu_table_template\(", text)
+    if not anchor:
+        sys.exit("liberty_tables: the model has no lu_table_template")
+    text = text[:anchor.start() + 1] + templates + text[anchor.start() + 1:]
+
+    # Rewrite every pin that the tables cover, from the end so that offsets hold
+    pins = list(re.finditer(r'pin\("([^"]+)"\)\s*\{', text))
+    rewritten = set()
+    for match in reversed(pins):
+        port = match.group(1)
+        end = matching_brace(text, match.end() - 1)
+        block = text[match.start():end + 1]
+        new = rewrite_pin(port, block, values, indexes)
+        if new is not None:
+            text = text[:match.start()] + new + text[end + 1:]
+            rewritten.add(port)
+
+    # Every port in the tables must have found its pin
+    ports = {port for (_, port, _) in values}
+    lost = sorted(ports - rewritten)
+    if lost:
+        sys.exit(f"liberty_tables: {len(lost)} ports of the tables have no pin with arcs in the model: {' '.join(lost[:8])}")
+    with open(arguments.out, "w") as out:
+        out.write(text)
+    print(f"liberty_tables: wrote {arguments.out}, {len(rewritten)} pins with new arcs")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
