@@ -10,14 +10,15 @@ TILE_SIGNOFF ?= build/signoff/vru_tile
 TOP_SIGNOFF ?= build/signoff/vru_top
 export TMPDIR = /tmp
 
-.PHONY: ci model-test unit-test function-tile function-top bench tile-global-place tile-place tile-route \
+.PHONY: ci model-test unit-test function-tile function-top formal bench tile-global-place tile-place tile-route \
   tile-final top-synth top-place top-final check-floorplan-tile check-floorplan-top check-floorplan-fault early-tile \
   early-top early-top-placed signoff signoff-tile signoff-top vectors flat-timing flat-timing-fault \
   check-layout-tile check-layout-top check-layout-fault scan-shift-tile scan-shift-top scan-shift-fault \
-  reset-x reset-x-fault checks
+  bench-final bench-final-fault reset-x reset-x-fault checks view-pins view-correlation view-correlation-fault \
+  tile-budgets tile-budgets-fault
 
 # Checks of every landing
-ci: model-test unit-test function-tile function-top tile-global-place check-floorplan-tile \
+ci: model-test unit-test function-tile function-top formal tile-global-place check-floorplan-tile \
   check-floorplan-fault early-tile top-synth early-top
 	@echo "ci: every check passed"
 
@@ -42,6 +43,13 @@ function-tile:
 
 function-top:
 	$(SIGNOFF) run signoff/vru_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/function-top -j $(CORES)
+
+# Proofs that two surviving mutants of the tile are equivalent, each with a
+# fault task that must fail
+formal:
+	for proof in lane_tags lane_reads; do \
+	  sby -f --prefix build/formal/$$proof tests/formal/$$proof.sby || exit 1; \
+	done
 
 # Tile flow
 tile-global-place:
@@ -109,7 +117,58 @@ signoff: signoff-tile signoff-top
 flat-timing:
 	$(PYTHON) checks/flat_timing.py --top vru_top --level $(TOP_SIGNOFF) --block vru_tile=$(TILE_SIGNOFF) \
 	  --mode func=constraints/vru_top_func.sdc --mode shift=constraints/vru_top_shift.sdc \
-	  --report build/flat-timing --jobs 4
+	  --report build/flat-timing --jobs 4 --pins --clocks
+
+# The tile's view against the flat netlist at every tile pin, by class of
+# boundary path (the flat run is flat-timing's)
+VIEW_TOLERANCE ?= 2.0
+SESSIONS = func_SS func_FF shift_SS shift_FF
+
+view-pins:
+	$(PYTHON) checks/flat_timing.py --top vru_top --level $(TOP_SIGNOFF) --view "vru_tile=build/vru_tile/views/vru_tile_{corner}.lib" \
+	  --mode func=constraints/vru_top_func.sdc --mode shift=constraints/vru_top_shift.sdc \
+	  --report build/view-correlation/view --jobs 4 --pins
+
+view-correlation: view-pins
+	$(PYTHON) checks/view_correlation.py --flat build/flat-timing --view build/view-correlation/view \
+	  $(addprefix --session ,$(SESSIONS)) --tolerance $(VIEW_TOLERANCE) --report build/view-correlation
+
+# Show that the comparison fails on a view that times one pin 20 ps too kindly
+view-correlation-fault:
+	rm -rf build/view-correlation-fault
+	mkdir -p build/view-correlation-fault/view/func_SS
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "u_tile_3" && $$2 == "node_a[7]" { $$4 = sprintf("%.4f", $$4 + 0.020) } { print }' \
+	  build/view-correlation/view/func_SS/pins.tsv > build/view-correlation-fault/view/func_SS/pins.tsv
+	! $(PYTHON) checks/view_correlation.py --flat build/flat-timing --view build/view-correlation-fault/view \
+	  --session func_SS --tolerance $(VIEW_TOLERANCE) --report build/view-correlation-fault > build/view-correlation-fault/run.log
+	grep -q "FAIL func_SS node inputs setup: the view is .* kinder than flat at u_tile_3/node_a\[7\]" build/view-correlation-fault/run.log
+	@echo "view-correlation-fault: the comparison failed on the kinder view, as it must"
+
+# Each tile pin's arrival or required time on the top against the tile's
+# budget, from the run through the views: the functional pins in func, the
+# scan pins in shift
+BUDGET_LATENCY_SS = build/vru_tile/views/vru_tile_slow.lib.latency
+BUDGET_LATENCY_FF = build/vru_tile/views/vru_tile_fast.lib.latency
+
+tile-budgets:
+	for corner in SS FF; do \
+	  $(PYTHON) checks/tile_budgets.py --sdc constraints/vru_tile_flow.sdc --latency $(BUDGET_LATENCY_$$corner) \
+	    --times build/view-correlation/view/func_$$corner/pin_times.tsv --period 889 --untimed scan_en --skip "scan_*" \
+	    --report build/tile-budgets/func_$$corner.txt || status=1; \
+	  $(PYTHON) checks/tile_budgets.py --sdc constraints/vru_tile_shift.sdc --latency $(BUDGET_LATENCY_$$corner) \
+	    --times build/view-correlation/view/shift_$$corner/pin_times.tsv --period 10000 --untimed scan_en \
+	    --report build/tile-budgets/shift_$$corner.txt || status=1; \
+	done; exit $${status:-0}
+
+# Show that the comparison fails on a budget that the top cannot meet
+tile-budgets-fault:
+	mkdir -p build/tile-budgets-fault
+	sed 's/-max 100 $$node_inputs/-max 0 $$node_inputs/' constraints/vru_tile_flow.sdc > build/tile-budgets-fault/vru_tile_flow.sdc
+	! $(PYTHON) checks/tile_budgets.py --sdc build/tile-budgets-fault/vru_tile_flow.sdc --latency $(BUDGET_LATENCY_SS) \
+	  --times build/view-correlation/view/func_SS/pin_times.tsv --period 889 --untimed scan_en --skip "scan_*" \
+	  --report build/tile-budgets-fault/func_SS.txt > build/tile-budgets-fault/run.log
+	grep -q "^FAIL u_tile_[0-9]*/node_.* late: arrives .* beyond the budget of 0.0 ps" build/tile-budgets-fault/run.log
+	@echo "tile-budgets-fault: the comparison failed on the tightened budget, as it must"
 
 # Show that flat timing fails on a cut clock period and on a missing SPEF
 flat-timing-fault:
@@ -178,6 +237,14 @@ scan-shift-top:
 scan-shift-fault:
 	PYTHON=$(PYTHON) bash checks/scan/fault.sh $(SCAN_TILE_NETLIST) build/scan_shift/fault
 
+# Top bench on the final netlists of both levels
+bench-final:
+	$(PYTHON) checks/bench_final/run.py $(TOP_NETLIST) $(TILE_NETLIST) --threads 4 --build build/bench_final/build \
+	  --work build/bench_final/run
+
+bench-final-fault:
+	PYTHON=$(PYTHON) bash checks/bench_final/fault.sh $(TOP_NETLIST) $(TILE_NETLIST) build/bench_final
+
 # Four-state reset check of the RTL in Icarus
 reset-x:
 	$(PYTHON) checks/reset_x/run.py --work build/reset_x/rtl
@@ -187,4 +254,113 @@ reset-x-fault:
 
 # The project's own checks on the final databases of both levels
 checks: check-layout-tile check-layout-top check-layout-fault scan-shift-tile scan-shift-top scan-shift-fault \
-  reset-x reset-x-fault flat-timing flat-timing-fault
+  bench-final bench-final-fault reset-x reset-x-fault flat-timing flat-timing-fault view-correlation view-correlation-fault \
+  tile-budgets tile-budgets-fault
+
+# Hand-off views of both levels, from their final databases
+.PHONY: handoff handoff-readback handoff-readback-fault
+HANDOFF = build/handoff
+HANDOFF_FAULT = build/handoff-fault
+HANDOFF_LOGS = $(HANDOFF)/logs
+FLOW_HOME ?= /opt/orfs/flow
+TILE_VIEWS ?= build/vru_tile/views
+KIT = MAKEFLAGS= $(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/vru_tile/config.mk)
+kit_value = $(shell $(KIT) print-$(1) | sed 's/^[A-Z_0-9]*: //')
+KIT_LEFS = $(call kit_value,TECH_LEF) $(call kit_value,SC_LEF) $(call kit_value,ADDITIONAL_LEFS)
+SS_LIBS = $(call kit_value,WC_NLDM_LIB_FILES)
+TT_LIBS = $(call kit_value,TC_NLDM_LIB_FILES)
+FF_LIBS = $(call kit_value,BC_NLDM_LIB_FILES)
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_FILES = $(addprefix $(HANDOFF)/,gds/vru_tile.gds gds/vru_top.gds lef/vru_tile.lef lef/vru_top.lef \
+  netlist/vru_tile.v netlist/vru_top.v \
+  $(foreach corner,$(HANDOFF_CORNERS),lib/vru_tile_$(corner).lib lib/vru_top_$(corner).lib \
+    spef/vru_tile_$(corner).spef spef/vru_top_$(corner).spef) \
+  $(foreach level,vru_tile vru_top,sdc/$(level)_func.sdc sdc/$(level)_shift.sdc))
+copy_view = @mkdir -p $(@D) && cp $< $@ && echo "handoff: copied $< to $@"
+
+# Every view is remade when its source is newer. The tile's views and
+# sign-off's netlists and parasitics are not rebuilt here, so each must be
+# newer than its final database. Run it as make -j4 handoff for four
+# sessions of one thread at most.
+handoff: $(HANDOFF_FILES)
+	@for pair in $(foreach view,vru_tile.lef vru_tile_slow.lib vru_tile_typical.lib vru_tile_fast.lib,$(TILE_VIEWS)/$(view):$(TILE_ODB)) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(TILE_SIGNOFF)/parasitics/$(corner).spef:$(TILE_ODB) $(TOP_SIGNOFF)/parasitics/$(corner).spef:$(TOP_ODB)) \
+	  $(TILE_NETLIST):$(TILE_ODB) $(TOP_NETLIST):$(TOP_ODB); do \
+	  test $${pair%:*} -nt $${pair#*:} || { echo "handoff: $${pair%:*} is older than $${pair#*:}, rebuild it first"; exit 1; }; \
+	done
+	$(PYTHON) flow/handoff_manifest.py $(HANDOFF)
+
+$(HANDOFF)/gds/vru_tile.gds: $(TILE_RESULTS)/6_final.gds
+	$(copy_view)
+
+$(HANDOFF)/gds/vru_top.gds: $(TOP_RESULTS)/6_final.gds
+	$(copy_view)
+
+$(HANDOFF)/netlist/vru_tile.v: $(TILE_NETLIST)
+	$(copy_view)
+
+$(HANDOFF)/netlist/vru_top.v: $(TOP_NETLIST)
+	$(copy_view)
+
+$(HANDOFF)/spef/vru_tile_%.spef: $(TILE_SIGNOFF)/parasitics/%.spef
+	$(copy_view)
+
+$(HANDOFF)/spef/vru_top_%.spef: $(TOP_SIGNOFF)/parasitics/%.spef
+	$(copy_view)
+
+$(HANDOFF)/sdc/%.sdc: constraints/%.sdc
+	$(copy_view)
+
+# Tile views as the top flow wrote them (make -C flow/vru_top views)
+$(HANDOFF)/lef/vru_tile.lef: $(TILE_VIEWS)/vru_tile.lef
+	$(copy_view)
+
+$(HANDOFF)/lib/vru_tile_SS.lib: $(TILE_VIEWS)/vru_tile_slow.lib
+	$(copy_view)
+
+$(HANDOFF)/lib/vru_tile_TT.lib: $(TILE_VIEWS)/vru_tile_typical.lib
+	$(copy_view)
+
+$(HANDOFF)/lib/vru_tile_FF.lib: $(TILE_VIEWS)/vru_tile_fast.lib
+	$(copy_view)
+
+# Top abstract with the M6 bands free
+$(HANDOFF)/lef/vru_top.lef: $(TOP_ODB) flow/scripts/abstract_lef.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	ABSTRACT_LEFS="$(KIT_LEFS)" ABSTRACT_ODB=$(TOP_ODB) ABSTRACT_LEF=$@.new \
+	  openroad -no_init -threads 1 -exit flow/scripts/abstract_lef.tcl > $(HANDOFF_LOGS)/vru_top_lef.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/vru_top_lef.log; exit 1; }
+	mv $@.new $@
+	@echo "handoff: wrote $@"
+	@grep "M6 blocked" $(HANDOFF_LOGS)/vru_top_lef.log
+
+# Top timing view of one corner, over the tile's view of that corner
+$(HANDOFF)/lib/vru_top_%.lib: $(TOP_ODB) $(TOP_SIGNOFF)/parasitics/%.spef constraints/vru_top_flow.sdc \
+  flow/scripts/top_abstract_timing.tcl $(HANDOFF)/lib/vru_tile_%.lib
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	ABSTRACT_LIBS="$($*_LIBS) $(HANDOFF)/lib/vru_tile_$*.lib" ABSTRACT_ODB=$(TOP_ODB) \
+	  ABSTRACT_SDC=constraints/vru_top_flow.sdc ABSTRACT_SPEF=$(TOP_SIGNOFF)/parasitics/$*.spef \
+	  ABSTRACT_CORNER=$* ABSTRACT_LIB=$@.new \
+	  openroad -no_init -threads 1 -exit flow/scripts/top_abstract_timing.tcl > $(HANDOFF_LOGS)/vru_top_$*_lib.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/vru_top_$*_lib.log; exit 1; }
+	mv $@.new $@
+	@echo "handoff: wrote $@"
+
+# Read the set back as an integrator would
+handoff-readback:
+	$(PYTHON) checks/handoff_readback.py $(HANDOFF) --report $(HANDOFF)/readback --kit-lefs "$(KIT_LEFS)" \
+	  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)="$($(corner)_LIBS)") --jobs 4
+
+# Show that the read-back fails on a tile SPEF that lacks one net
+handoff-readback-fault:
+	rm -rf $(HANDOFF_FAULT)
+	mkdir -p $(HANDOFF_FAULT)
+	for folder in gds lef lib netlist sdc spef; do cp -rs $(abspath $(HANDOFF))/$$folder $(HANDOFF_FAULT)/ || exit 1; done
+	cp -s $(abspath $(HANDOFF))/manifest.txt $(HANDOFF_FAULT)/
+	rm $(HANDOFF_FAULT)/spef/vru_tile_TT.spef
+	awk '/^\*D_NET/ && !done { skip = 1; print "removed net " $$2 > "/dev/stderr" } !skip { print } \
+	  skip && /^\*END/ { skip = 0; done = 1 }' $(HANDOFF)/spef/vru_tile_TT.spef > $(HANDOFF_FAULT)/spef/vru_tile_TT.spef
+	! $(PYTHON) checks/handoff_readback.py $(HANDOFF_FAULT) --report $(HANDOFF_FAULT)/readback --kit-lefs "$(KIT_LEFS)" \
+	  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)="$($(corner)_LIBS)") --jobs 4 > $(HANDOFF_FAULT)/readback.log
+	grep "FAIL SPEF vru_tile_TT.spef: 1 drivers with loads unannotated" $(HANDOFF_FAULT)/readback.log
+	@echo "handoff-readback-fault: the read-back failed on the SPEF without one net, as it must"

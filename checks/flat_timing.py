@@ -21,6 +21,11 @@ def parse_arguments():
     parser.add_argument("--level", help="sign-off output folder of the top (layout/final.v, parasitics/CORNER.spef)")
     parser.add_argument("--block", action="append", default=[], metavar="MODULE=FOLDER",
                         help="sign-off output folder of a block, read with -path at each of its copies")
+    parser.add_argument("--view", action="append", default=[], metavar="MODULE=LIBERTY",
+                        help="time a block through its Liberty view; {corner} in the path becomes slow or fast")
+    parser.add_argument("--pins", action="store_true", help="write the worst slack at every block pin (pins.tsv)")
+    parser.add_argument("--clocks", action="store_true",
+                        help="write each clock's arrivals at the registers (clocks.txt) and across clocks (crossings.tsv)")
     parser.add_argument("--mode", action="append", required=True, metavar="NAME=SDC",
                         help="mode name and its sign-off SDC")
     parser.add_argument("--corner", action="append", choices=["SS", "FF"], help="default: SS and FF")
@@ -36,7 +41,7 @@ def parse_arguments():
         parser.error("--netlist needs --development")
     if not arguments.level and not arguments.development:
         parser.error("--level is required")
-    for entry in arguments.block + arguments.mode:
+    for entry in arguments.block + arguments.view + arguments.mode:
         if "=" not in entry or entry.startswith("=") or entry.endswith("="):
             parser.error(f"{entry} is not of the form NAME=VALUE")
     return arguments
@@ -61,7 +66,14 @@ def session_settings(arguments, mode, sdc, corner):
         module, folder = entry.split("=", 1)
         netlists.append(os.path.join(folder, "layout", "final.v"))
         blocks += [module, os.path.join(folder, "parasitics", f"{corner}.spef")]
+    views = []
+    for entry in arguments.view:
+        module, pattern = entry.split("=", 1)
+        views += [module, pattern.replace("{corner}", {"SS": "slow", "FF": "fast"}[corner])]
     return {
+        "FLAT_VIEWS": " ".join(views),
+        "FLAT_PINS": "1" if arguments.pins else "0",
+        "FLAT_CLOCKS": "1" if arguments.clocks else "0",
         "FLAT_TOP": arguments.top,
         "FLAT_NETLISTS": " ".join(netlists),
         "FLAT_TOP_SPEF": top_spef,
@@ -158,6 +170,9 @@ def main():
     if arguments.development:
         say("flat_timing: DEVELOPMENT run, the top has no parasitics: not a pass")
         return 1
+    if arguments.view:
+        say("flat_timing: blocks timed through their views, which is not flat timing: not a pass")
+        return 0 if all(result["verdict"] == "PASS" for result in results) else 1
     if all(result["verdict"] == "PASS" for result in results):
         say("flat_timing: PASS")
         return 0

@@ -10,6 +10,9 @@ set top [setting FLAT_TOP]
 set netlists [setting FLAT_NETLISTS]
 set top_spef [setting FLAT_TOP_SPEF]
 set blocks [setting FLAT_BLOCKS]
+set views [setting FLAT_VIEWS]
+set pin_table [setting FLAT_PINS 0]
+set clock_table [setting FLAT_CLOCKS 0]
 set sdc_files [setting FLAT_SDC]
 set mode [setting FLAT_MODE]
 set corner [setting FLAT_CORNER]
@@ -104,6 +107,175 @@ proc read_one {instance spef} {
     }
 }
 
+# Worst slack through a block's pin. A view's pin is a leaf pin with the
+# check or delay arc on it. In the flat netlist the pin is hierarchical: an
+# input is timed at the leaf pins inside the copy that its net reaches, an
+# output at the leaf pins outside that its net reaches, so that a path
+# inside the copy or beside it is not counted.
+proc boundary_slack {pin side} {
+    set worst 1e30
+    set instance [get_full_name [$pin instance]]
+    if {![$pin is_hierarchical]} {
+        set ends [list $pin]
+        if {[$pin is_driver]} { set ends [boundary_loads $pin $instance 0] }
+    } elseif {[get_property $pin direction] eq "input"} {
+        set ends [boundary_loads $pin $instance 1]
+    } else {
+        set ends [boundary_loads $pin $instance 0]
+    }
+    foreach end $ends {
+        set slack [get_property $end slack_$side]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# Leaf loads on the pin's net inside (1) or outside (0) the instance
+proc boundary_loads {pin instance inside} {
+    set loads {}
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {[$other is_hierarchical] || ![$other is_load]} continue
+        set within [string match "$instance/*" [get_full_name $other]]
+        if {$within == $inside} { lappend loads $other }
+    }
+    $iterator finish
+    return $loads
+}
+
+# Times at a view's pins in ps, for the block's budgets: the late and early
+# arrival at an input, the late and early required time at an output, and
+# the clock pin's arrival midway between early and late
+proc pin_time {pin property edges reduce} {
+    set values {}
+    foreach edge $edges {
+        set value [get_property $pin $property$edge]
+        if {$value ne "" && abs($value) < 1e6} { lappend values $value }
+    }
+    if {![llength $values]} { return none }
+    return [format %.1f [tcl::mathfunc::$reduce {*}$values]]
+}
+
+proc write_pin_times {view_copies} {
+    set channel [open [file join $::report pin_times.tsv] w]
+    puts $channel "instance\tpin\tdirection\tconnected\tarrival_late_ps\tarrival_early_ps\trequired_late_ps\trequired_early_ps\tclock_ps"
+    foreach instance $view_copies {
+        set clock_pin [get_pins $instance/clk]
+        set clock [format %.1f [expr {([get_property $clock_pin arrival_min_rise] + [get_property $clock_pin arrival_max_rise]) / 2.0}]]
+        foreach pin [get_pins $instance/*] {
+            set port [string range [get_full_name $pin] [string length $instance/] end]
+            if {$port in {VDD VSS clk}} continue
+            set late [pin_time $pin arrival_max_ {rise fall} max]
+            set early [pin_time $pin arrival_min_ {rise fall} min]
+            set required_late none
+            set required_early none
+            if {[get_property $pin direction] eq "output"} {
+                set values {}
+                foreach edge {rise fall} {
+                    set arrival [get_property $pin arrival_max_$edge]
+                    set slack [get_property $pin slack_max_$edge]
+                    if {abs($arrival) < 1e6 && abs($slack) < 1e6} { lappend values [expr {$arrival + $slack}] }
+                }
+                if {[llength $values]} { set required_late [format %.1f [tcl::mathfunc::min {*}$values]] }
+                set values {}
+                foreach edge {rise fall} {
+                    set arrival [get_property $pin arrival_min_$edge]
+                    set slack [get_property $pin slack_min_$edge]
+                    if {abs($arrival) < 1e6 && abs($slack) < 1e6} { lappend values [expr {$arrival - $slack}] }
+                }
+                if {[llength $values]} { set required_early [format %.1f [tcl::mathfunc::max {*}$values]] }
+            }
+            set direction [get_property $pin direction]
+            set connected [expr {[llength [boundary_loads $pin $instance 0]] > 0 || $direction eq "input"}]
+            puts $channel [join [list $instance $port $direction $connected $late $early $required_late $required_early $clock] \t]
+        }
+    }
+    close $channel
+}
+
+proc write_pin_table {flat_copies view_copies} {
+    set channel [open [file join $::report pins.tsv] w]
+    puts $channel "instance\tpin\tdirection\tsetup_ns\thold_ns"
+    foreach instance [concat $flat_copies $view_copies] {
+        foreach pin [get_pins $instance/*] {
+            set name [get_full_name $pin]
+            set port [string range $name [string length $instance/] end]
+            if {$port in {VDD VSS}} continue
+            set direction [get_property $pin direction]
+            set values {}
+            foreach side {max min} {
+                set slack [boundary_slack $pin $side]
+                lappend values [expr {abs($slack) > 1e6 ? "none" : [nanoseconds [expr {$slack * 1e-12}]]}]
+            }
+            puts $channel [join [list $instance $port $direction {*}$values] \t]
+        }
+    }
+    close $channel
+}
+
+# Insertion delay and skew of each clock at its registers, a block's
+# registers apart from the top's, and the skew at every register pair that
+# crosses between two clocks. Arrivals are the late ones of the rising edge.
+proc write_clock_table {blocks} {
+    set channel [open [file join $::report clocks.txt] w]
+    puts $channel "clock\tgroup\tregisters\tmin_ps\tmean_ps\tmax_ps"
+    set late [dict create]
+    set early [dict create]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set groups [dict create]
+        foreach pin [all_registers -clock $name -clock_pins] {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival eq "" || abs($arrival) > 1e6} continue
+            set instance [get_full_name [$pin instance]]
+            dict set late $instance $arrival
+            dict set early $instance [get_property $pin arrival_min_rise]
+            set group top
+            foreach block $blocks {
+                if {[string match "$block/*" $instance]} { set group $block }
+            }
+            if {[string match "*lockup*" $instance]} { set group lockup }
+            dict lappend groups $group $arrival
+            dict lappend groups all $arrival
+        }
+        dict for {group arrivals} $groups {
+            set sorted [lsort -real $arrivals]
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            puts $channel [format "%s\t%s\t%d\t%.1f\t%.1f\t%.1f" $name $group [llength $arrivals] \
+                [lindex $sorted 0] $mean [lindex $sorted end]]
+        }
+    }
+    close $channel
+
+    # Pairs across clocks, with the capture arrival less the launch arrival:
+    # late arrivals for setup, early ones for hold
+    set channel [open [file join $::report crossings.tsv] w]
+    puts $channel "launch_clock\tcapture_clock\tcheck\tstartpoint\tendpoint\tlaunch_ps\tcapture_ps\tskew_ps\tslack_ps"
+    foreach launch [all_clocks] {
+        foreach capture [all_clocks] {
+            if {$launch eq $capture} continue
+            foreach side {max min} check {setup hold} arrivals [list $late $early] {
+                set ends [find_timing_paths -from $launch -to $capture -path_delay $side \
+                    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+                foreach end $ends {
+                    set start [get_full_name [[[[$end path] start_path] pin] instance]]
+                    set finish [get_full_name [[$end pin] instance]]
+                    if {![dict exists $arrivals $start] || ![dict exists $arrivals $finish]} {
+                        fail "no clock arrival at $start or $finish"
+                        continue
+                    }
+                    set source [dict get $arrivals $start]
+                    set target [dict get $arrivals $finish]
+                    puts $channel [format "%s\t%s\t%s\t%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f" [get_name $launch] [get_name $capture] \
+                        $check $start $finish $source $target [expr {$target - $source}] [sta::time_sta_ui [$end slack]]]
+                }
+            }
+        }
+    }
+    close $channel
+}
+
 # Any error of the timer or of this script fails the session
 if {[catch {
 
@@ -122,6 +294,7 @@ if {[catch {
     foreach file $netlists { need $file netlist }
     foreach file $sdc_files { need $file SDC }
     foreach {module spef} $blocks { need $spef "SPEF of $module" }
+    foreach {module liberty} $views { need $liberty "timing view of $module" }
     if {$top_spef ne ""} {
         need $top_spef "top SPEF"
     } elseif {!$development} {
@@ -172,6 +345,12 @@ if {[catch {
     suppress_msg 1212
     foreach file $readable { read_liberty $file }
 
+    # A block timed through its view rather than its netlist
+    foreach {module liberty} $views {
+        progress "reading the view of $module: $liberty"
+        read_liberty $liberty
+    }
+
     # Netlists and link
     foreach file $netlists {
         progress "reading $file"
@@ -211,6 +390,17 @@ if {[catch {
         figure copies_$module [llength $instances]
         progress "[llength $instances] copies of $module: [join [lsort -dictionary $instances] { }]"
         foreach instance $instances { lappend copies $instance $spef }
+    }
+    set view_copies {}
+    foreach {module liberty} $views {
+        set instances [lmap cell [get_cells -quiet -hierarchical * -filter "ref_name == $module"] { get_full_name $cell }]
+        if {![llength $instances]} {
+            fail "no instance of $module in $top"
+            finish
+        }
+        figure copies_$module [llength $instances]
+        progress "[llength $instances] copies of $module through its view"
+        lappend view_copies {*}$instances
     }
 
     progress "reading parasitics"
@@ -347,6 +537,25 @@ if {[catch {
         if {[string match Warning* $line] && ![string match "*unconstrained endpoint*" $line]} { fail "check_setup: $line (check_setup.rpt)" }
     }
     foreach key [lsort [array names ::clock_arrival::chosen]] { figure port_reference [string map {{ } _} $key] }
+
+    # Worst setup and hold slack through every pin of every block copy.
+    # A pin's slack in OpenSTA leaves out the credit for clock reconvergence,
+    # which only a whole path gets, while a view's input pin is an endpoint
+    # that has it. Both runs therefore list their pins without that credit,
+    # which the top's common clock path makes the same in both.
+    if {$pin_table} {
+        progress "writing the slack at each block pin, without clock reconvergence credit"
+        sta::set_crpr_enabled 0
+        write_pin_table [lmap {instance spef} $copies { set instance }] $view_copies
+        if {[llength $view_copies]} { write_pin_times $view_copies }
+        sta::set_crpr_enabled 1
+    }
+
+    # Clock arrival at every register and across the clock domains
+    if {$clock_table} {
+        progress "writing the clock arrivals"
+        write_clock_table [lmap {instance spef} $copies { set instance }]
+    }
 
 } message]} {
     fail "stopped: $message"
