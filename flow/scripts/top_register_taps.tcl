@@ -30,9 +30,6 @@ namespace eval register_taps {
     set master [[$iterm getInst] getMaster]
     return [expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DLL)} [$master getName]]}]
   }
-  proc is_gate {iterm} {
-    return [expr {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[[$iterm getInst] getMaster] getName]]}]
-  }
   proc is_buffer {inst} {
     return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
   }
@@ -56,8 +53,6 @@ namespace eval register_taps {
   # sinks, the buffers that lead to nothing else, and the nets that drive a
   # clock gate or a tile.
   proc survey {port} {
-    variable kind
-    array unset kind
     set block [ord::get_db_block]
     set sinks {}
     set taps {}
