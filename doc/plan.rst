@@ -504,6 +504,23 @@ falls short of 396,000, because the tile synthesizes to about 18,600 cells rathe
 Sixteen lanes come nearest, so LANES is 16. The unit is not padded to reach the estimate, and no
 function is cut.
 
+The estimate is therefore corrected to the size of the final layout at 16 lanes, as sign-off counts
+it. The tile's figures are from signoff-tile-3 and the top's from signoff-top-5 (the figures
+placed_cells and logic_cells of their reports, the top's placed figure without its 16 tiles).
+
+=====================================  ===========  ===========  ==========
+Corrected estimate                     Tile         Top          16 lanes
+=====================================  ===========  ===========  ==========
+Estimate of the specification          24,000       12,000       396,000
+Synthesized cells                      18,594       10,653       308,157
+Placed cells, final layout             17,436       25,953       304,929
+Logic cells, final layout              16,302       10,376       271,208
+=====================================  ===========  ===========  ==========
+
+The shortfall against the specification's estimate comes from the tile, whose logic is about two
+thirds of the estimated 24,000 cells. The top's own logic (10,376 cells) lies near its estimate of
+12,000.
+
 Each tile holds one lane adder and one node adder, and the tree plus the scalar add must fit in the
 node adders. At 12 and 14 lanes the tree has more node positions than tiles:
 

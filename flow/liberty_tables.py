@@ -117,10 +117,14 @@ def rewrite_pin(port, block, values, indexes):
     if not direction:
         sys.exit(f"liberty_tables: pin {port} has no direction")
     first_timing = re.search(r"\n(\s*)timing\(\)\s*\{", block)
-    if not first_timing:
-        return None
-    indent = first_timing.group(1)
-    head = block[:first_timing.start()]
+    if first_timing:
+        indent = first_timing.group(1)
+        head = block[:first_timing.start()]
+    else:
+        # A port that the model gave no arc, such as a scan input before
+        # the chains are stitched
+        head = block[:block.rstrip().rfind("}")].rstrip()
+        indent = re.search(r"\n(\s*)direction", block).group(1)
     if direction.group(1) == "input":
         if ("setup", port, "rise") not in values:
             return None
@@ -164,6 +168,21 @@ def main():
     if not anchor:
         sys.exit("liberty_tables: the model has no lu_table_template")
     text = text[:anchor.start() + 1] + templates + text[anchor.start() + 1:]
+
+    # Leave out a port whose tables lack points, as a port without fanout in
+    # a tile that is placed but not yet stitched for scan
+    incomplete = set()
+    for (kind, port, edge), points in values.items():
+        if kind in ("setup", "hold"):
+            wanted = [(row, column) for row in indexes["data_slew"] for column in indexes["clock_slew"]]
+        else:
+            wanted = [(row, column) for row in indexes["clock_slew"] for column in indexes["load"]]
+        if any(point not in points for point in wanted):
+            incomplete.add(port)
+    if incomplete:
+        print(f"liberty_tables: the model's arcs kept for {len(incomplete)} ports whose tables lack points: "
+              f"{' '.join(sorted(incomplete)[:8])}")
+    values = {key: points for key, points in values.items() if key[1] not in incomplete}
 
     # Rewrite every pin that the tables cover, from the end so that offsets hold
     pins = list(re.finditer(r'pin\("([^"]+)"\)\s*\{', text))

@@ -4,6 +4,10 @@
 # and late as the port budgets count it: the top's registers by group, and
 # each tile's registers as the arrival at its clock pin plus the tile's
 # mean register latency (TILE_LATENCY)
+if {![namespace exists ::clock_arrival]} {
+  source /opt/signoff/sdc.tcl
+}
+
 proc tile_register_latency {} {
   set channel [open $::env(TILE_LATENCY)]
   set text [read $channel]
