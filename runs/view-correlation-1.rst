@@ -74,10 +74,18 @@ setup slack of the node inputs, the class of the flat miss, is now -24.5 ps thro
 
 The tolerance of ``make view-correlation`` is 5 ps. The view lumps the tile's wire behind each
 pin into one capacitance, and its tables interpolate linearly between slews 35 to 100 ps apart.
-On this top these leave up to 4.7 ps on most classes. Three exceed it and stay open: the lane
-sums' hold at SS (8.0 ps at u_tile_15/lane_sum[26]) and setup at FF (17.8 ps at
-u_tile_9/lane_sum_flags[1], where the slack is 558 ps), and the scan inputs' hold (12.3 ps at SS
-at u_tile_15/scan_in[1], 8.8 ps at FF). Their cause was not found in this session.
+On this top these leave up to 4.7 ps on most classes. Three exceed it:
+
+- The scan inputs' hold (12.3 ps at SS at u_tile_15/scan_in[1], 8.8 ps at FF). The first tile of
+  each chain takes its scan input from the unit's scan_in port, and a port's delay counts from the
+  mean clock arrival at the registers. In the flat run that mean takes in the tiles' registers, and
+  through the views only the top's, so the two runs launch from port references 11.8 ps apart at SS
+  (scan_in[3] at 511.8 ps flat and 523.6 ps through the views). The view is not the cause here,
+  and the comparison has no way yet to set one reference for both runs.
+- The lane sums' hold at SS, 8.0 ps at u_tile_15/lane_sum[26], and their setup at FF, 17.8 ps at
+  u_tile_9/lane_sum_flags[1], where the slack is 558 ps. Their cause was not found in this session.
+
+These stay open, and ``make view-correlation`` fails on them.
 
 What ran and what did not
 -------------------------

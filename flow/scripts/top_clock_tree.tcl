@@ -19,7 +19,6 @@ proc tile_register_latency {} {
 }
 
 proc mid_arrival {pin clock corner} {
-  sta::worst_slack_cmd max
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if {![dict exists $arrivals $clock $corner]} {
     return ""
@@ -39,6 +38,9 @@ proc sink_group {name} {
 
 proc write_clock_tree {path corner} {
   set latency [tile_register_latency]
+
+  # Bring the arrivals up to date once
+  sta::worst_slack_cmd max
   set channel [open $path w]
   puts $channel [format "Clock arrivals at corner %s, ps, midway between early and late; tiles: clock pin plus %.1f ps" $corner $latency]
   puts $channel [format "%-8s %-10s %8s %8s %8s %8s" clock group sinks min mean max]

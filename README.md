@@ -86,7 +86,8 @@ Open, with the items that sign-off measures in signoff/pending:
 ## Running it
 
 The test command is `make ci`, which .ci/run calls. It runs the model's tests, the unit benches of
-the adder and the tile, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
+the adder and the tile, `signoff run --only lock,design,bench,coverage,mutants` on both levels (the
+tile's with its own bench as well as the top bench), the proofs of the two equivalent mutants, the
 tile flow through global placement (which fails on an unconstrained endpoint, a constraint that
 matches nothing or an unconnected supply), the floorplan and scan check on the placed tile and on a
 damaged copy of it (where it must fail), the top's synthesis, and `signoff run --early` on both
@@ -101,6 +102,10 @@ levels.
 | `make top-final` | the top through routing, the ECO on the routed database (flow/scripts/top_eco.tcl), its GDS and picture |
 | `make check-floorplan-tile`, `make check-floorplan-top` | the floorplan and scan targets of the placed levels |
 | `make checks` | the project's own checks of the final databases, each with its bad input (checks/README.rst) |
+| `make flat-timing`, `make view-correlation`, `make tile-budgets` | flat timing of both levels, the tile's view against it pin by pin, and the tile pins' times against the tile's budgets |
+| `make bench-final` | the top bench on the final netlists of both levels |
+| `make handoff`, `make handoff-readback` | the hand-off set of both levels in build/handoff, and its read-back |
+| `make formal` | the proofs that the two surviving control mutants are equivalent |
 | `make signoff-tile`, `make signoff` | the tile, or both levels, rebuilt to GDS and signed off, then `make checks` (hours) |
 
 Every stage reruns when the content of its inputs changes. Build outputs go to build/, which may be
@@ -110,7 +115,8 @@ a link to a cache folder.
 
 The project needs the machine's `signoff` command, which is its sign-off: only a SIGNOFF PASS counts
 as signed off. It also needs OpenROAD-flow-scripts with the ASAP7 platform ($FLOW_HOME), OpenROAD
-and OpenSTA (sta), Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3.11.
+and OpenSTA (sta), Yosys with read_slang, SymbiYosys (sby) with ABC and Yices, Verilator 5, Icarus
+Verilog, KLayout and Python 3.11.
 .ci/run installs make, git and rsync from Debian's packages where they are missing.
 
 ## Layout of the repository
@@ -118,13 +124,14 @@ and OpenSTA (sta), Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout a
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | the top-level bench |
+| tb/ | the top-level bench and the tile's bench at its own ports |
 | model/ | the reference model, its tests and the vector generator |
 | tests/cases/ | vectors written by model/gen_vectors.py |
 | tests/unit/ | unit benches of the adder and the tile |
+| tests/formal/ | proofs of the two surviving control mutants |
 | constraints/ | SDC of both levels, by mode |
 | flow/ | the ORFS configurations, hooks and floorplan scripts |
-| checks/ | the project's own checks: layout targets, scan shift, reset, flat timing |
+| checks/ | the project's own checks: layout targets, scan shift, reset, flat timing, view against flat, tile budgets, the bench on the final netlists, the hand-off read-back |
 | signoff/, designs/ | sign-off configurations, the locked limits and the open items |
-| doc/ | the specification, the interface and the review table |
+| doc/ | the plan, the interface, the review table and the integration notes |
 | runs/ | records of the runs that decided something, and the layout pictures |
