@@ -150,15 +150,15 @@ view-correlation-fault:
 # Each tile pin's arrival or required time on the top against the tile's
 # budget, from the run through the views: the functional pins in func, the
 # scan pins in shift
-BUDGET_LATENCY_SS = build/vru_tile/views/vru_tile_slow.lib.latency
-BUDGET_LATENCY_FF = build/vru_tile/views/vru_tile_fast.lib.latency
+BUDGET_LATENCY = build/vru_tile/views/vru_tile_slow.lib.latency
 
 tile-budgets:
-	for corner in SS FF; do \
-	  $(PYTHON) checks/tile_budgets.py --sdc constraints/vru_tile_flow.sdc --latency $(BUDGET_LATENCY_$$corner) \
+	for pair in SS:slow FF:fast; do \
+	  corner=$${pair%:*}; latency=build/vru_tile/views/vru_tile_$${pair#*:}.lib.latency; \
+	  $(PYTHON) checks/tile_budgets.py --sdc constraints/vru_tile_flow.sdc --latency $$latency \
 	    --times build/view-correlation/view/func_$$corner/pin_times.tsv --period 889 --untimed scan_en --skip "scan_*" \
 	    --report build/tile-budgets/func_$$corner.txt || status=1; \
-	  $(PYTHON) checks/tile_budgets.py --sdc constraints/vru_tile_shift.sdc --latency $(BUDGET_LATENCY_$$corner) \
+	  $(PYTHON) checks/tile_budgets.py --sdc constraints/vru_tile_shift.sdc --latency $$latency \
 	    --times build/view-correlation/view/shift_$$corner/pin_times.tsv --period 10000 --untimed scan_en \
 	    --report build/tile-budgets/shift_$$corner.txt || status=1; \
 	done; exit $${status:-0}
@@ -167,7 +167,7 @@ tile-budgets:
 tile-budgets-fault:
 	mkdir -p build/tile-budgets-fault
 	sed 's/-max 100 $$node_inputs/-max 0 $$node_inputs/' constraints/vru_tile_flow.sdc > build/tile-budgets-fault/vru_tile_flow.sdc
-	! $(PYTHON) checks/tile_budgets.py --sdc build/tile-budgets-fault/vru_tile_flow.sdc --latency $(BUDGET_LATENCY_SS) \
+	! $(PYTHON) checks/tile_budgets.py --sdc build/tile-budgets-fault/vru_tile_flow.sdc --latency $(BUDGET_LATENCY) \
 	  --times build/view-correlation/view/func_SS/pin_times.tsv --period 889 --untimed scan_en --skip "scan_*" \
 	  --report build/tile-budgets-fault/func_SS.txt > build/tile-budgets-fault/run.log
 	grep -q "^FAIL u_tile_[0-9]*/node_.* late: arrives .* beyond the budget of 0.0 ps" build/tile-budgets-fault/run.log
