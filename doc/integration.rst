@@ -9,7 +9,8 @@ These notes give what you need beyond that to place, connect, clock and test the
 
 Each figure names the run that measured it, and the runs are recorded in runs/. Pin positions, bands
 and supplies were measured on the final database of the top and on the tile abstract that the run
-signoff-top-5 read. The unit is not yet signed off as a whole (see `Open items`_).
+signoff-top-5 read. The outline, pins, bands and grid are frozen, and the top of signoff-top-6 keeps
+them. The unit is not yet signed off as a whole (see `Open items`_).
 
 Outline and layers
 ------------------
@@ -422,8 +423,8 @@ the arrivals given in `Clocks`_.
 Open items
 ----------
 
-The tile and the top have each passed sign-off, but the unit is not yet signed off as a whole. These
-items are open, and the first stands in the pending list of sign-off.
+The tile has passed sign-off, but the top and the unit as a whole have not. These items are open,
+and the first three stand in the pending list of sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -432,21 +433,30 @@ items are open, and the first stands in the pending list of sign-off.
    * - Item
      - Figure
      - Run
-   * - The flat timing of both levels misses between u_tile_8 and the hop register u_spine.hop[8].
-       The tile's Liberty view, which sign-off and the ECO read, times these paths more kindly
-       than the flat netlist, by about 35 ps (setup) and 8 ps (hold).
-     - setup -10.2 ps at SS, hold -5.1 ps at FF
-     - top-eco-1
-   * - Hold at FF is met by less than a picosecond in sign-off. Clock arrivals move by up to about
-       40 ps between global and detailed routing, and the ECO on the routed top mends a miss only
-       by swapping clock cells between LVT and SLVT.
-     - hold +0.8 ps at FF
-     - signoff-top-5, top-eco-1
+   * - Through the tile's corrected views the routed top misses setup on a node input of u_tile_15
+       and hold on the hop register u_spine.hop[8], which takes u_tile_8's lane sum. The ECO on the
+       routed top swaps clock cells only, which cannot close both sides of hop[8].
+     - setup -4.8 ps at SS, hold -2.2 ps at FF
+     - signoff-top-6
+   * - Three spine register inputs fed by tile lane sums across three columns exceed the slew limit.
+     - 335.4 ps against 320 ps at SS
+     - signoff-top-6
+   * - The flat timing of both levels misses on the same paths.
+     - setup -7.5 ps at SS, hold -3.5 ps at FF
+     - top-route-3
+   * - The tile's view times three classes of boundary path more than 5 ps more kindly than the flat
+       netlist: the lane sums' hold at SS and setup at FF, and the scan inputs fed from the unit's
+       ports.
+     - 8.0, 16.3 and 13.1 ps
+     - top-route-3, view-correlation-1
+   * - The top does not meet the tile's port budgets, which are to be set anew and the tile closed
+       against them again.
+     - node inputs up to 322 ps against 100 ps
+     - top-route-3
    * - The top's DRC ran on the share of windows that sign-off samples, and the other windows were
        not checked.
-     - 183 of 912 windows
-     - signoff-top-5
-   * - The unit has fewer cells than the planned 396,000, because the tile synthesizes to about
-       18,600 cells rather than 24,000. It is not padded.
-     - 271,208 cells over both levels
-     - signoff-top-5
+     - sampled windows only
+     - signoff-top-6
+   * - The top's Liberty view in the hand-off set is nominal (no derates in its arcs).
+     - -
+     - -

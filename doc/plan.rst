@@ -505,7 +505,7 @@ Sixteen lanes come nearest, so LANES is 16. The unit is not padded to reach the 
 function is cut.
 
 The estimate is therefore corrected to the size of the final layout at 16 lanes, as sign-off counts
-it. The tile's figures are from signoff-tile-3 and the top's from signoff-top-5 (the figures
+it. The tile's figures are from signoff-tile-4 and the top's from signoff-top-6 (the figures
 placed_cells and logic_cells of their reports, the top's placed figure without its 16 tiles).
 
 =====================================  ===========  ===========  ==========
@@ -513,7 +513,7 @@ Corrected estimate                     Tile         Top          16 lanes
 =====================================  ===========  ===========  ==========
 Estimate of the specification          24,000       12,000       396,000
 Synthesized cells                      18,594       10,653       308,157
-Placed cells, final layout             17,436       25,953       304,929
+Placed cells, final layout             17,436       27,019       305,995
 Logic cells, final layout              16,302       10,376       271,208
 =====================================  ===========  ===========  ==========
 

@@ -47,6 +47,15 @@ top R2                extracted (flow) +7.1      0         -16.1     -          
 top R2                sign-off, full   +7.1      0         -16.2     -           0      3,509     signoff-top-3
 top R2 ECO            extracted (flow) +23.6     0         -0.8      -           -      -         top-eco-1
 top R2 ECO            sign-off, full   +21.0     0         +0.8      -           0      3,509     signoff-top-5
+tile T3 (61.44 um)    sign-off, full   +27.9     0         +9.0      -           0      2,024     signoff-tile-4
+top R3                placement        +71.6     0         -         -           -      2,246     top-route-3
+top R3                clock tree       +9.9      0         +6.2      -           -      -         top-route-3
+top R3                global route     -21.3     -21.3     +1.9      0           -      -         top-route-3
+top R3                detailed route   -         -         -         -           0      -         top-route-3
+top R3 ECO            extracted (flow) -4.8      -4.8      -2.2      -           -      -         top-route-3
+top R3 ECO            sign-off, full   -4.8      -4.8      -2.2      -           0      3,590     signoff-top-6
 ====================  ===============  ========  ========  ========  ==========  =====  ========  ========================
 
-The bench and mutant runs are in function-1, and the lane count in lanes-1.
+The bench and mutant runs are in function-1 to function-3, the lane count in lanes-1, the tile's
+view against the flat netlist in view-correlation-1, and the bench on the final netlists in
+bench-final-1 and bench-final-2.

@@ -2,7 +2,7 @@ signoff-tile-4: the tile signed off with its own bench
 ======================================================
 
 ``signoff run signoff/vru_tile.toml -j 4`` ran on the unchanged tile of signoff-tile-3 with the
-configuration of commit c232258, which adds the bench at the tile's ports (tb/vru_tile_tb.sv) and
+configuration of commit fc8cfcc, which adds the bench at the tile's ports (tb/vru_tile_tb.sv) and
 the locked die-area goal of 3,775 um\ :sup:`2`. It took 25 minutes:
 
 ::

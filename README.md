@@ -8,14 +8,13 @@ top (vru_top) that holds the spine, the sequencer and the AXI4-Lite registers.
 
 ![Routed top: sixteen tiles in two rows of eight, the west region at the left](runs/vru_top_routed.png)
 
-The tile (vru_tile) and the top (vru_top) each have a GDS and a full sign-off run on their frozen
-outlines. The tile's gave SIGNOFF PASS (runs/signoff-tile-3.rst, and again on the
-rebuild, runs/top-route-2.rst). The top's latest run, on the routed top after an ECO of 30
-threshold-voltage swaps in its clock network, gave SIGNOFF PASS (runs/signoff-top-5.rst). The
-project's own flat timing of both levels still misses, by 10.2 ps of setup at SS and 5.1 ps of hold
-at FF on the paths between u_tile_8 and the hop registers beside it, which the tile's Liberty view
-times more kindly than the flat netlist (runs/top-eco-1.rst). The unit is therefore not yet signed
-off as a whole: that miss stands in signoff/pending.
+The tile (vru_tile) passes sign-off on its frozen outline (runs/signoff-tile-4.rst). The top
+(vru_top) was rebuilt against corrected timing views of the tile: the views that the earlier top
+passed with left the 5% derates out of the tile's part of every boundary path and timed those paths
+up to 52 ps more kindly than the flat netlist (runs/view-correlation-1.rst). Through the corrected
+views the routed top misses setup by 4.8 ps at SS and hold by 2.2 ps at FF, and three pins of the
+spine exceed the slew limit (runs/top-route-3.rst, runs/signoff-top-6.rst). The unit is therefore
+not signed off: those items stand in signoff/pending, and the flat timing of both levels is open.
 
 RTL freeze is declared. The RTL and the outline of both levels (doc/plan.rst, sections Floorplan and
 RTL freeze) are frozen from commit d475249 on, and a later RTL change needs a reason from a report,
@@ -25,63 +24,75 @@ a review or a failing test. Line and branch coverage runs in CI from the freeze 
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Issue interval, 256 elements | at most 24 cycles | 24 | signoff-tile-3 | b071bdb |
-| Latency, last element to result | at most 40 cycles | 39 | signoff-tile-3 | b071bdb |
-| Latency of a length-0 command | at most 40 cycles | 40 | function-1 | 4cad6df |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 30 / 19, tile 30 / 16 | function-top, signoff-tile-3 | b071bdb |
-| RTL coverage, lines / branches | 90% / 90% | top 98.1% / 90.7%, tile 100% / 100% | function-top, signoff-tile-3 | b071bdb |
-| Tile setup / hold, extracted | met at SS / FF | +27.9 ps / +9.0 ps | signoff-tile-3 | b071bdb |
+| Issue interval, 256 elements, final netlists of both levels | at most 24 cycles | 24 | bench-final-2 | 9d0a904 |
+| Latency, last element to result, final netlists | at most 40 cycles | 39 | bench-final-2 | 9d0a904 |
+| Latency of a length-0 command, final netlists | at most 40 cycles | 40 | bench-final-2 | 9d0a904 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 30 / 19, tile 30 / 19 (both survivors proved equivalent) | signoff-top-6, signoff-tile-4, function-3 | fc8cfcc |
+| RTL coverage, lines / branches | 90% / 90% | top 98.1% / 90.7%, tile 100% / 100% | function-top, signoff-tile-4 | fc8cfcc |
+| Tile setup / hold, extracted | met at SS / FF | +27.9 ps / +9.0 ps | signoff-tile-4 | fc8cfcc |
 | Adder stage balance, routed tile | within 133 ps | 22.1 ps lane, 38.3 ps node | tile-route-2 | d475249 |
 | Adder flip-flop fan-out | at most 24 sinks | 9 | tile-route-2 | d475249 |
 | SLVT share, routed tile | at most 25% of cells | 0.58% | tile-route-2 | d475249 |
-| Tile utilization, routed | 58% | 58.3% | signoff-tile-3 | b071bdb |
-| Tile static IR drop | 1% (share of 3%) | 0.29% | signoff-tile-3 | b071bdb |
-| Tile DRC and LVS | no marker beyond a stock block's | 0 (36 of 49 windows) and 0 | signoff-tile-3 | b071bdb |
+| Tile utilization, routed | 58% | 58.3% | signoff-tile-4 | fc8cfcc |
+| Tile die area | at most 3,775 um2 | 3,774.9 um2 | signoff-tile-4 | fc8cfcc |
+| Tile static IR drop | 1% (share of 3%) | 0.29% | signoff-tile-4 | fc8cfcc |
+| Tile DRC and LVS | no marker beyond a stock block's | 0 (36 of 49 windows) and 0 | signoff-tile-4 | fc8cfcc |
 | Tile scan chains | every flip-flop on a chain that shifts | 4 chains of 317 and 318, clean | make scan-shift-tile | b071bdb |
 | Control outputs after reset | known | known after both resets | make reset-x | efcc841 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff-tile-3 | b071bdb |
-| Top setup / hold, extracted | met at SS / FF | setup +21.0 ps at SS, +116.5 at TT, +163.1 at FF; hold +1.7 ps at SS, +3.3 at TT, +0.8 at FF (func and shift alike) | signoff-top-5 | ad61c8c |
-| Top port skew | within 44.45 ps of the mean | 40.7 ps | signoff-top-5 | ad61c8c |
-| Top DRC and LVS | no marker beyond a stock block's | 0 (183 of 912 windows) and 0 | signoff-top-5 | ad61c8c |
-| Top router markers | none | 0 | top-route-2 | 7512ea2 |
-| Top static IR drop | 2% (share of 3%) | top 1.44% (VDD) and 1.55% (VSS); with the tile's, 1.68% and 1.84% of 3% | signoff-top-5, make check-layout-top | ad61c8c |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-top-5 | ad61c8c |
-| Top scan chains | every flip-flop on a chain that shifts | 9 chains, longest 3,157 flip-flops, all storage cells on them, shift clean | make scan-shift-top | ad61c8c |
-| SLVT share, routed top | at most 25% of cells | 0.77% (199 of 25,969 cells) | make check-layout-top | ad61c8c |
-| Flat timing of both levels | met at SS / FF | setup -10.2 ps at SS, hold -5.1 ps at FF (open) | top-eco-1 | ad61c8c |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-tile-4 | fc8cfcc |
+| Tile view against the flat netlist | no kinder than flat, within 5 ps | within 5 ps on all classes but three: lane sums' hold 8.0 ps at SS and setup 16.3 ps at FF, port-fed scan inputs 13.1 ps (open) | top-route-3, view-correlation-1 | 9d0a904 |
+| Top setup / hold, extracted, through the tile's views | met at SS / FF | setup -4.8 ps at SS, hold -2.2 ps at FF (open) | signoff-top-6 | 9d0a904 |
+| Top slew at SS | at most 320 ps | 335.4 ps at 3 pins (open) | signoff-top-6 | 9d0a904 |
+| Top port skew | within 44.45 ps of the mean | 39.0 ps | signoff-top-6 | 9d0a904 |
+| Top DRC and LVS | no marker beyond a stock block's | 0 (183 of 912 windows) and 0 | signoff-top-6 | 9d0a904 |
+| Top router markers | none | 0 | top-route-3 | 9d0a904 |
+| Top static IR drop | 2% (share of 3%) | top 1.44% (VDD) and 1.72% (VSS); with the tile's, 1.68% and 2.01% of 3% | signoff-top-6 | 9d0a904 |
+| Top die area | at most 86,196 um2 | 86,195.4 um2 | signoff-top-6 | 9d0a904 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical and record (open), 27 checks passed | signoff-top-6 | 9d0a904 |
+| Top scan chains | every flip-flop on a chain that shifts | 9 chains, longest 3,156 flip-flops, shift clean | make scan-shift-top | 9d0a904 |
+| Flat timing of both levels | met at SS / FF | setup -7.5 ps at SS, hold -3.5 ps at FF (open) | top-route-3 | 9d0a904 |
+| Tile budgets on the routed top | met | missed: node inputs up to 322 ps against 100 ps, sums' hold up to 104 ps (open) | top-route-3 | 9d0a904 |
+| Clock arrival, tiles against the top's registers | balanced | tiles 16 ps early on the routed top (global route saw 16.5 ps, the tree 4.7 ps late) | top-route-3 | 9d0a904 |
 | Channels between tiles | at most 10 um | 7.248 um between columns, 7.68 um between rows | top-place-2 | b12e8f2 |
 | M6 tracks kept free | one third | 33.3%, in full-width bands | top-place-2 | b12e8f2 |
+| Planned size at 16 lanes | about 396,000 cells (estimate) | corrected to 305,995 placed, 271,208 logic cells (doc/plan.rst) | signoff-tile-4, signoff-top-6 | 9d0a904 |
 
 The records in runs/ hold the tool's lines, the diagnosis and the figures, and runs/runs.rst the
 table of runs.
 
 ## Status
 
-Closed: the specification (doc/plan.rst, doc/interface.rst, doc/design_review.rst), the reference
-model and its vectors, the RTL of every unit at 16 lanes, the top-level bench (eleven runs, all
-passing on the RTL; the three that test the tile also pass on its synthesized and final netlists),
-the constraints of both levels in modes func and shift, both levels from RTL to GDS with SIGNOFF
-PASS on their frozen outlines, and the project's own checks of both levels but flat timing (scan
-shift through all chains, reset, layout targets and IR split, each also seen to fail on its bad
-input).
+Closed: the specification (doc/plan.rst, doc/interface.rst, doc/design_review.rst) and the
+integration notes (doc/integration.rst), the reference model and its vectors, the RTL of every unit
+at 16 lanes, the top bench (eleven runs) and the tile's bench at its own ports, the proofs of the two
+surviving mutants, the constraints of both levels in modes func and shift, the tile from RTL to GDS
+with SIGNOFF PASS, the top from RTL to GDS, the tile's timing views (derated checks over slew, the
+latest and earliest clock-to-output), the bench on the final netlists of both levels, the hand-off
+set with its read-back (make handoff), and the project's own checks, each seen to fail on its bad
+input.
 
 Open, with the items that sign-off measures in signoff/pending:
 
-- Flat timing of both levels (checks/flat_timing.py) misses on the final databases: setup -10.2
-  ps at SS from u_spine.hop[8] into u_tile_8's node adder, and hold -5.1 ps at FF from u_tile_8's
-  lane sum into u_spine.hop[8] (top-eco-1). The tile's Liberty view, which sign-off and the ECO
-  read, times these paths about 35 ps (setup) and 8 ps (hold) better than the flat netlist.
-- Clock arrivals at the top move between global and detailed routing by up to about 40 ps (the
-  flag register's clk to reg_clk path had +23.8 ps of hold at global route and -16.1 ps after
-  detailed routing), which hold repair at global route cannot see. The ECO on the routed top
-  mends such misses only by swapping clock cells between LVT and SLVT: given the routed top, the
-  detailed router routed every net again rather than only the nets of new hold buffers
-  (top-eco-1).
-- The top's DRC ran on 183 of the die's 912 windows, the share that sign-off samples; the other
-  windows were not checked.
-- The placed total is short of the planned 396,000 cells, because the tile synthesizes to about
-  18,600 cells rather than 24,000. Sixteen lanes is the largest count allowed, and the unit is not
-  padded.
+- The top misses setup by 4.8 ps at SS (u_spine.hop[15] into u_tile_15's node adder) and hold by
+  2.2 ps at FF (u_tile_8's lane sum into u_spine.hop[8]) through the corrected views, and the flat
+  timing by 7.5 and 3.5 ps on the same paths (top-route-3, signoff-top-6). The ECO on the routed top
+  swaps clock cells only, and hop[8] both takes the tile's sum and drives its node adder. The hold
+  paths need the data-path ECO, which must insert its buffers into the untouched routed database:
+  the earlier attempt re-routed every net because extraction had dropped the router's patches.
+- Three spine register inputs fed by tile lane sums across three columns exceed the 320 ps slew
+  limit (335.4 ps at SS); the flow repairs slew before detailed routing only.
+- The tile's view stays within 5 ps of the flat netlist on every class of boundary path but three
+  (runs/view-correlation-1.rst, top-route-3).
+- The top does not meet the tile's port budgets (make tile-budgets): the budgets of 100 ps on the
+  inputs and 0 ps of hold on the outputs cannot hold a spine register's clock-to-output and the 5%
+  derate together. The budgets are to be set from the measured figures and the tile closed again.
+- The clock estimates before detailed routing shift the tiles against the top's registers by about
+  20 ps (runs/top-route-3.rst): the platform's layer resistances lie above the extraction rules' on
+  M2 to M4. Calibrating them, and balancing the tiles again after global route, are the fixes.
+- The sequencer and the result FIFO spill out of the 11.664 um west region into the south strip.
+- The top's Liberty view in the hand-off set is nominal; the hand-off views are not yet committed or
+  held by sign-off's [[rebuilt]]. The scan scripts of the two levels still repeat common steps.
+- The top's DRC ran on the share of windows that sign-off samples.
 
 ## Running it
 
