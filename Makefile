@@ -314,6 +314,21 @@ $(HANDOFF)/spef/vru_top_%.spef: $(TOP_SIGNOFF)/parasitics/%.spef
 $(HANDOFF)/sdc/%.sdc: constraints/%.sdc
 	$(copy_view)
 
+# The tile's committed views are held to these copies by its sign-off
+.PHONY: tile-handoff-views
+TILE_HANDOFF_VIEWS = $(HANDOFF)/lef/vru_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/vru_tile_$(corner).lib)
+signoff-tile: tile-handoff-views
+tile-handoff-views: tile-final
+	$(MAKE) -C flow/vru_top views NUM_CORES=$(CORES)
+	$(MAKE) $(TILE_HANDOFF_VIEWS)
+
+# The top's committed views are held to these by its sign-off
+.PHONY: top-handoff-views
+TOP_HANDOFF_VIEWS = $(HANDOFF)/lef/vru_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/vru_top_$(corner).lib)
+signoff-top: top-handoff-views
+top-handoff-views: top-final tile-handoff-views
+	$(MAKE) -j 3 $(TOP_HANDOFF_VIEWS)
+
 # Tile views as the top flow wrote them (make -C flow/vru_top views)
 $(HANDOFF)/lef/vru_tile.lef: $(TILE_VIEWS)/vru_tile.lef
 	$(copy_view)
@@ -337,15 +352,22 @@ $(HANDOFF)/lef/vru_top.lef: $(TOP_ODB) flow/scripts/abstract_lef.tcl
 	@echo "handoff: wrote $@"
 	@grep "M6 blocked" $(HANDOFF_LOGS)/vru_top_lef.log
 
-# Top timing view of one corner, over the tile's view of that corner
-$(HANDOFF)/lib/vru_top_%.lib: $(TOP_ODB) $(TOP_SIGNOFF)/parasitics/%.spef constraints/vru_top_flow.sdc \
-  flow/scripts/top_abstract_timing.tcl $(HANDOFF)/lib/vru_tile_%.lib
+# Top timing view of one corner, over the tile's view of that corner. The
+# session writes the nominal model, the derated tables and each port's
+# related clock next to its log, outside the set, and liberty_tables.py
+# puts the tables into the model. It reads the flow's extraction, as the
+# tile's view does, so that the view exists before sign-off, whose rebuilt
+# check holds the committed copy to it.
+$(HANDOFF)/lib/vru_top_%.lib: $(TOP_ODB) $(TOP_RESULTS)/6_final.spef constraints/vru_top_flow.sdc \
+  flow/scripts/top_abstract_timing.tcl flow/liberty_tables.py $(HANDOFF)/lib/vru_tile_%.lib
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	ABSTRACT_LIBS="$($*_LIBS) $(HANDOFF)/lib/vru_tile_$*.lib" ABSTRACT_ODB=$(TOP_ODB) \
-	  ABSTRACT_SDC=constraints/vru_top_flow.sdc ABSTRACT_SPEF=$(TOP_SIGNOFF)/parasitics/$*.spef \
-	  ABSTRACT_CORNER=$* ABSTRACT_LIB=$@.new \
+	  ABSTRACT_SDC=constraints/vru_top_flow.sdc ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  ABSTRACT_CORNER=$* ABSTRACT_LIB=$(HANDOFF_LOGS)/vru_top_$*.lib \
 	  openroad -no_init -threads 1 -exit flow/scripts/top_abstract_timing.tcl > $(HANDOFF_LOGS)/vru_top_$*_lib.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_LOGS)/vru_top_$*_lib.log; exit 1; }
+	$(PYTHON) flow/liberty_tables.py --model $(HANDOFF_LOGS)/vru_top_$*.lib.model \
+	  --tables $(HANDOFF_LOGS)/vru_top_$*.lib.tables --clocks $(HANDOFF_LOGS)/vru_top_$*.lib.clocks --out $@.new
 	mv $@.new $@
 	@echo "handoff: wrote $@"
 

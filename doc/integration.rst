@@ -395,11 +395,13 @@ manifest stands in build/handoff/ itself.
    * - Liberty
      - vru_tile_CORNER.lib, vru_top_CORNER.lib, for SS, TT and FF
      - One file for each corner, each written in a session that has loaded that corner alone, from
-       the final database and its extracted parasitics, with the flow constraints less their port
-       drivers. The tile's view carries the tile's setup and hold checks with the 5% derate, over
+       the final database and the flow's extracted parasitics, with the flow constraints less their
+       port drivers. Each view carries its level's setup and hold checks with the 5% derate, over
        data slew and clock slew, and two clock-to-output arcs for each output, conditioned on the
-       level of clk, for the latest and the earliest delay. The top's view is nominal, so you
-       apply the derates in your own timing.
+       level of the related clock, for the latest and the earliest delay. Your timing derates the
+       clock-to-output arcs. In the top's view the AXI4-Lite ports and scan_in[8] and scan_out[8]
+       are related to reg_clk and the other ports to clk. Keep scan_en's multicycle of eleven
+       cycles in your constraints, since its arcs are single-cycle.
    * - Netlist
      - vru_tile.v, vru_top.v
      - The final netlist of each level as sign-off writes it, with the scan chains and without
@@ -457,6 +459,3 @@ and the first three stand in the pending list of sign-off.
        not checked.
      - sampled windows only
      - signoff-top-6
-   * - The top's Liberty view in the hand-off set is nominal (no derates in its arcs).
-     - -
-     - -

@@ -16,15 +16,18 @@ Corners. SS, TT and FF are the kit's slow, typical and fast Liberty corners (the
 LVT and SLVT files of each). Every Liberty view was written in an OpenROAD session that had
 loaded that corner alone.
 
-Liberty. Both levels' views come from write_timing_model, run on the final database with its
-extracted parasitics, the flow constraints without their port drivers (set_driving_cell left
-out, since the view would count the driver into every arc), propagated clocks and a source
-latency of 0. The tile's views are the ones that the top's flow reads, written from the tile
-flow's own extraction. The top's views are written from the sign-off SPEF of this set. They
-are nominal, because write_timing_model leaves the timing derates of the constraints (5% OCV)
-out of its arcs, so you must apply the derates in your own timing of the top. The AXI4-Lite
-ports are related to reg_clk, which the constraints define as clk divided by two, rising
-with clk.
+Liberty. Both levels' views start from write_timing_model, run on the final database with the
+flow's extracted parasitics, the flow constraints without their port drivers (set_driving_cell
+left out, since the view would count the driver into every arc), propagated clocks and a source
+latency of 0. flow/liberty_tables.py then replaces the model's arcs by tables timed in the same
+session: setup and hold of each input with the 5% derate, over data slew and clock slew, and
+two clock-to-output arcs of each output (the latest and the earliest, conditioned on the level
+of the related clock), nominal over clock slew and load, since your timing derates them. An
+output has no capacitance of its own in the view. The tile's views are the ones that the top's
+flow reads. In the top's view the AXI4-Lite ports and scan_in[8] and scan_out[8] are related to
+reg_clk, which the constraints define as clk divided by two, rising with clk, and every other
+port to clk. scan_en's arcs are single-cycle: keep its multicycle of eleven cycles in your own
+constraints.
 
 Netlists. Power pins are left out. Fill, decap and tap cells are left out too, because
 sign-off writes the netlist without the cells that have no signal pin. Tie cells are kept.

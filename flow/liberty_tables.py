@@ -1,4 +1,4 @@
-# Tile timing view tables
+# Timing view tables
 
 import argparse
 import re
@@ -6,9 +6,10 @@ import sys
 
 
 def parse_arguments():
-    parser = argparse.ArgumentParser(description="Put the tile's derated tables into its timing model.")
+    parser = argparse.ArgumentParser(description="Put a level's derated tables into its timing model.")
     parser.add_argument("--model", required=True, help="Liberty from write_timing_model")
-    parser.add_argument("--tables", required=True, help="tables from abstract_timing.tcl")
+    parser.add_argument("--tables", required=True, help="tables from abstract_timing.tcl or top_abstract_timing.tcl")
+    parser.add_argument("--clocks", help="related clock of each port, one 'port clock' a line (default: clk for all)")
     parser.add_argument("--out", required=True, help="Liberty to write")
     return parser.parse_args()
 
@@ -37,6 +38,20 @@ def read_tables(path):
                 sys.exit(f"liberty_tables: {path} line {number} has an unknown kind {kind}")
             values.setdefault((kind, port, edge), {})[key] = float(value)
     return values, {name: sorted(items) for name, items in indexes.items()}
+
+
+def read_clocks(path):
+    """Related clock by port."""
+    clocks = {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 2:
+                sys.exit(f"liberty_tables: {path} line {number} has {len(fields)} fields, not 2")
+            clocks[fields[0]] = fields[1]
+    return clocks
 
 
 def matching_brace(text, start):
@@ -69,35 +84,36 @@ def table_text(name, template, values, rows, columns, indent):
 
 
 # Setup and hold of an input over data and clock slew, from paths that
-# the tile's derates already cover, since the top derates no check arc
-def input_arcs(port, values, indexes, indent):
+# the level's derates already cover, since its parent derates no check arc
+def input_arcs(port, clock, values, indexes, indent):
     groups = []
     for kind, timing_type in (("hold", "hold_rising"), ("setup", "setup_rising")):
         tables = []
         for edge in ("rise", "fall"):
             tables.append(table_text(f"{edge}_constraint", "check_template", values[(kind, port, edge)],
                                      indexes["data_slew"], indexes["clock_slew"], indent + "  "))
-        groups.append(f'{indent}timing() {{\n{indent}  related_pin : "clk";\n{indent}  timing_type : {timing_type};\n'
+        groups.append(f'{indent}timing() {{\n{indent}  related_pin : "{clock}";\n{indent}  timing_type : {timing_type};\n'
                       + "\n".join(tables) + f"\n{indent}}}")
     return groups
 
 
 # Clock to output and the port's slew over clock slew and load, nominal,
-# since the top derates a macro's delay arcs. One arc holds one delay, and
+# since the parent derates a macro's delay arcs. One arc holds one delay, and
 # the latest and earliest paths differ by the kit's smaller pin
 # capacitances for the earliest. Each output therefore gets two arcs,
-# conditioned on clk's level after the edge, which OpenSTA both keeps
-# while no case analysis sets clk: the later serves setup, the earlier hold.
-def output_arcs(port, values, indexes, indent):
+# conditioned on the related clock's level after the edge, which OpenSTA
+# both keeps while no case analysis sets that clock: the later serves
+# setup, the earlier hold.
+def output_arcs(port, clock, values, indexes, indent):
     groups = []
-    for kind, level in (("latest", "clk"), ("earliest", "!clk")):
+    for kind, level in (("latest", clock), ("earliest", f"!{clock}")):
         tables = []
         for edge in ("rise", "fall"):
             tables.append(table_text(f"cell_{edge}", "delay_template", values[(kind, port, edge)],
                                      indexes["clock_slew"], indexes["load"], indent + "  "))
             tables.append(table_text(f"{edge}_transition", "delay_template", values[(f"{kind}_slew", port, edge)],
                                      indexes["clock_slew"], indexes["load"], indent + "  "))
-        groups.append(f'{indent}timing() {{\n{indent}  related_pin : "clk";\n{indent}  timing_type : rising_edge;\n'
+        groups.append(f'{indent}timing() {{\n{indent}  related_pin : "{clock}";\n{indent}  timing_type : rising_edge;\n'
                       f'{indent}  when : "{level}";\n{indent}  sdf_cond : "{level}";\n' + "\n".join(tables) + f"\n{indent}}}")
     return groups
 
@@ -111,7 +127,7 @@ def group_text(body, name):
     return body[match.start():end + 1]
 
 
-def rewrite_pin(port, block, values, indexes):
+def rewrite_pin(port, clock, block, values, indexes):
     """The pin group with new arcs, or None where the tables don't cover it."""
     direction = re.search(r"direction\s*:\s*(\w+)", block)
     if not direction:
@@ -128,14 +144,14 @@ def rewrite_pin(port, block, values, indexes):
     if direction.group(1) == "input":
         if ("setup", port, "rise") not in values:
             return None
-        groups = input_arcs(port, values, indexes, indent)
+        groups = input_arcs(port, clock, values, indexes, indent)
     elif direction.group(1) == "output":
         if ("latest", port, "rise") not in values:
             return None
-        # Drop the model's output capacitance, the tile's own wire to the
-        # port, which the top would add to the load that indexes the tables
+        # Drop the model's output capacitance, the level's own wire to the
+        # port, which the parent would add to the load that indexes the tables
         head = re.sub(r"capacitance\s*:\s*[-0-9.eE+]+\s*;", "capacitance : 0.0000;", head, count=1)
-        groups = output_arcs(port, values, indexes, indent)
+        groups = output_arcs(port, clock, values, indexes, indent)
     else:
         return None
     closing = block[block.rstrip().rfind("}"):]
@@ -184,6 +200,13 @@ def main():
               f"{' '.join(sorted(incomplete)[:8])}")
     values = {key: points for key, points in values.items() if key[1] not in incomplete}
 
+    # Relate every port of the tables to its clock, clk where no map is given
+    ports = {port for (_, port, _) in values}
+    clocks = read_clocks(arguments.clocks) if arguments.clocks else dict.fromkeys(ports, "clk")
+    unrelated = sorted(ports - set(clocks))
+    if unrelated:
+        sys.exit(f"liberty_tables: {len(unrelated)} ports of the tables have no related clock: {' '.join(unrelated[:8])}")
+
     # Rewrite every pin that the tables cover, from the end so that offsets hold
     pins = list(re.finditer(r'pin\("([^"]+)"\)\s*\{', text))
     rewritten = set()
@@ -191,13 +214,12 @@ def main():
         port = match.group(1)
         end = matching_brace(text, match.end() - 1)
         block = text[match.start():end + 1]
-        new = rewrite_pin(port, block, values, indexes)
+        new = rewrite_pin(port, clocks.get(port), block, values, indexes)
         if new is not None:
             text = text[:match.start()] + new + text[end + 1:]
             rewritten.add(port)
 
     # Every port in the tables must have found its pin
-    ports = {port for (_, port, _) in values}
     lost = sorted(ports - rewritten)
     if lost:
         sys.exit(f"liberty_tables: {len(lost)} ports of the tables have no pin with arcs in the model: {' '.join(lost[:8])}")

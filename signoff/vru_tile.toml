@@ -87,3 +87,13 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# Committed hand-off views, equal to the ones that make handoff copies from
+# the top flow's view stage
+[[rebuilt]]
+committed = "views/lef/vru_tile.lef"
+built = "build/handoff/lef/vru_tile.lef"
+
+[[rebuilt]]
+committed = "views/lib/vru_tile_*.lib"
+built = "build/handoff/lib/vru_tile_*.lib"
