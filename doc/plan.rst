@@ -396,11 +396,14 @@ area outside the tiles. The tile row pitch is a multiple of the band period, so 
 up. The tile's long routes therefore go to M4 and M5.
 
 Detailed routing can move clock arrivals enough to leave a short path a few ps under the hold margin
-that global route met. The top's flow therefore ends routing with an ECO stage on the routed
-database: it extracts the parasitics, times both corners and, while the worst hold slack is under 4
-ps, swaps clock buffers on the worst hold paths between LVT and SLVT (an earlier capture or a later
-launch), keeping the worst setup slack at 5 ps or more. The two flavours share their layout but for
-the threshold-voltage layer, so no wire changes.
+that global route met, and the slews of the tiles' long outputs are known only once they are
+routed. The top's flow therefore ends routing with an ECO stage on the routed database. It extracts
+the parasitics and times both corners through the tile's views. It mends setup by swapping cells on
+the data path from LVT to SLVT, and in the clock tree only where the clock is the cause (a launch
+register clocked late against the tile it drives). It mends hold with buffers at the endpoints where
+their setup slack has room, and slew with a buffer at the driver of each long net. The new buffers
+are placed beside the pins, every other cell held in place, and only the nets that they touch are
+routed again (runs/top-eco-2.rst).
 
 Power
 -----

@@ -1,31 +1,44 @@
-# ECO on the routed top: hold mended by threshold-voltage swaps in the
-# clock network, without new routing
+# ECO on the routed top: hold and slew mended on the data paths, setup by
+# threshold-voltage swaps, and the clock network touched only where the
+# clock is the cause of a hold miss
 #
-# Hold repair at global route meets the margin on the router's estimate of
-# each wire. Detailed routing moved some clock arrivals by more than that:
-# in top-route-2 the flag_event registers (clk) were clocked 104 ps before
-# the flag register (reg_clk) at the slow corner, and the path between them
-# missed hold by 16 ps; the outputs of u_tile_8 missed hold into the hop
-# register beside it by up to 3 ps at the fast corner.
+# This session times the routed database on its extracted parasitics at
+# both corners and chooses the changes; flow/scripts/top_eco_apply.tcl
+# makes them on the routed database, places the new buffers, and routes
+# only the nets that they touch. Extraction drops the detailed router's
+# patches from its copy of the database, so this session writes only the
+# list of changes (objects/5_4_eco_changes.tcl).
 #
-# An ECO with new buffers needs new routing, and the detailed router, given
-# the routed top, routed every net again (212,346 violations a fifth of the
-# way through its first pass). ASAP7's LVT and SLVT cells share their
-# layout but for the threshold-voltage layer, so a swap between them leaves
-# every wire valid. This stage times the routed database on its extracted
-# parasitics at both corners and, while the worst hold slack lies under the
-# margin, tries the clock buffers of the worst endpoints, nearest the
-# registers first: LVT to SLVT on the capture clock's path (an earlier
-# capture) and SLVT to LVT on the launch clock's path (a later launch).
+# In order:
+# 1. Setup: LVT to SLVT swaps of the data-path cells of each endpoint
+#    under ECO_SETUP_FLOOR, where the hold slack through the cell stays at
+#    the margin. Swaps leave every wire valid.
+# 2. Setup, where the data path has no more to give: the launch clock is
+#    late or the capture clock early, so the clock is the cause. The hop
+#    registers beside u_tile_8 are clocked late against the tile, for one.
+# 3. Hold: a buffer in front of each endpoint under the margin, at the
+#    endpoint, up to ECO_HOLD_CHAIN in a row while the endpoint's setup
+#    slack keeps ECO_HOLD_SETUP_ROOM. The new nets have no extracted
+#    parasitics here, and the net that lost a load drops its own, so the
+#    data paths look faster than they will be: the estimate errs on the
+#    safe side.
+# 4. Hold at endpoints without that room: the clocks leave too narrow a
+#    window, so the clock is the cause, and its cells are swapped.
+# 5. Slew: a buffer behind the driver of each net whose slew at a load
+#    exceeds ECO_SLEW_LIMIT, placed at the driver. The tile's lane sums
+#    leave its south edge for the hop registers in the channel, and the
+#    tile's output drives that wire slowly.
+# Every clock-cell swap counts against ECO_MAX_SWAPS.
 #
-# Extraction drops the detailed router's patches from the database, so this
-# session writes only the list of swaps (objects/5_4_eco_swaps.tcl), and
-# flow/scripts/top_eco_apply.tcl applies it to 5_3_fillcell.odb (detailed
-# route and fill cells) in a session of its own and writes 5_route.odb,
-# which the final stage reads.
+# Round 2 (ECO_ROUND=2) times round 1's routed result and mends what its
+# new routes moved, with steps 1, 2 and 4 alone, since nothing it changes
+# is routed again.
 
+# Read the routed database, or round 1's result
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+set round $::env(ECO_ROUND)
+set inputs {1 5_3_fillcell.odb 2 5_5_eco.odb}
+load_design [dict get $inputs $round] 5_route.sdc
 
 # The flow's constraints with the tree built, as in the repair after the tree
 source /opt/signoff/sdc.tcl
@@ -38,9 +51,15 @@ source $::env(TOP_SCRIPTS)/top_net_names.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set margin $::env(ECO_HOLD_MARGIN)
+set margin [expr {$round > 1 ? $::env(ECO_ROUND2_HOLD_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
 set setup_floor $::env(ECO_SETUP_FLOOR)
 set max_swaps $::env(ECO_MAX_SWAPS)
+set hold_room $::env(ECO_HOLD_SETUP_ROOM)
+set hold_chain $::env(ECO_HOLD_CHAIN)
+set hold_cell $::env(ECO_HOLD_BUFFER)
+set slew_limit $::env(ECO_SLEW_LIMIT)
+set slew_cell $::env(ECO_SLEW_BUFFER)
+source $::env(TOP_SCRIPTS)/top_eco_place.tcl
 
 # Extracted parasitics at every corner: the stock report reads them once,
 # which leaves the fast corner's hold a few ps off
@@ -130,10 +149,52 @@ proc twin {inst from to} {
 
 report_corners "before"
 
-# The clock cells of an endpoint: the capture clock's path (LVT to SLVT, an
-# earlier capture) and the launch clock's path (SLVT to LVT, a later
-# launch), nearest the registers first, without the cells that both share
-proc swap_candidates {end} {
+# The changes, in the order in which they are made
+set changes {}
+
+# Worst slack at one endpoint over every corner, in ps
+proc pin_slack {pin min_max} {
+  set slack 1e30
+  foreach path [find_timing_paths -to $pin -path_delay $min_max -group_path_count 1 -endpoint_path_count 1] {
+    set slack [expr {min($slack, [sta::time_sta_ui [$path slack]])}]
+  }
+  return $slack
+}
+
+# Worst hold slack of the paths through a cell's output pin, in ps
+proc through_hold {pin} {
+  set slack 1e30
+  foreach path [find_timing_paths -through $pin -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+    set slack [expr {min($slack, [sta::time_sta_ui [$path slack]])}]
+  }
+  return $slack
+}
+
+# The data-path cells of a path, each with its output pin on the path: no
+# tile, and none in the clock network
+proc data_cells {path} {
+  set cells {}
+  set seen {}
+  foreach path_pin [$path pins] {
+    set iterm [sta::sta_to_db_pin $path_pin]
+    if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set inst [$iterm getInst]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [[$inst getMaster] isBlock] || $inst in $seen} {
+      continue
+    }
+    lappend seen $inst
+    lappend cells [list $inst $path_pin]
+  }
+  return $cells
+}
+
+# The clock cells of a path: the launch clock's cells and the capture
+# clock's cells, nearest the registers first, without the cells that both
+# share
+proc launch_capture_cells {end} {
   set end_name [get_full_name [$end pin]]
   set pins [[$end path] pins]
   set capture_cells {}
@@ -141,95 +202,300 @@ proc swap_candidates {end} {
   if {$capture ne "NULL"} {
     set capture_cells [clock_cells $capture]
   }
-  # The path's pins run from either end: the start is the one that is not
-  # the endpoint
-  set start [lindex $pins 0]
-  if {[get_full_name $start] eq $end_name} {
-    set start [lindex $pins end]
+  # The launch: the data pin of the path, other than the endpoint, whose
+  # instance has a clock pin (the launching register or tile). The path's
+  # pins run through the clock network too, whose nets are clock nets.
+  set launch NULL
+  foreach path_pin $pins {
+    set iterm [sta::sta_to_db_pin $path_pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [get_full_name $path_pin] eq $end_name} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set clock [clock_pin_of $path_pin]
+    if {$clock ne "NULL"} {
+      set launch $clock
+    }
   }
   set launch_cells {}
-  set launch [clock_pin_of $start]
   if {$launch ne "NULL"} {
     set launch_cells [clock_cells $launch]
   }
-  set candidates {}
-  foreach inst [lrange $capture_cells 0 5] {
-    if {$inst ni $launch_cells} {
-      lappend candidates [list $inst L SL]
-    }
-  }
-  foreach inst [lrange $launch_cells 0 3] {
+  set launch_only {}
+  foreach inst $launch_cells {
     if {$inst ni $capture_cells} {
-      lappend candidates [list $inst SL L]
+      lappend launch_only $inst
     }
   }
-  return $candidates
+  set capture_only {}
+  foreach inst $capture_cells {
+    if {$inst ni $launch_cells} {
+      lappend capture_only $inst
+    }
+  }
+  return [list $launch_only $capture_only]
 }
 
-# While the worst hold slack lies under the margin: for each of the worst
-# endpoints in turn, the first swap that raises its hold slack by half a ps
-# stays, if the worst hold slack of the design does not fall and the worst
-# setup slack stays at its floor. Path objects go stale once a cell is
-# swapped, so only pins and instances are kept across a swap.
-set swaps 0
-set applied {}
-while {$swaps < $max_swaps} {
+proc swap_master {inst other} {
+  set original [$inst getMaster]
+  $inst swapMaster $other
+  return $original
+}
+
+proc record_swap {inst from to} {
+  lappend ::changes [list eco_swap [$inst getName] [$from getName] [$to getName]]
+}
+
+# Setup on the data paths: LVT to SLVT swaps of the cells on the paths
+# of each endpoint under the setup floor, nearest the start first. A swap
+# stays where it raises the endpoint's setup slack by 0.3 ps and the hold
+# slack of the paths through the cell stays at the margin or where it was.
+set setup_ends {}
+foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_floor] {
+  lappend setup_ends [list [$end pin] [get_full_name [$end pin]] [data_cells [$end path]]]
+}
+puts "ECO: [llength $setup_ends] endpoints under the setup floor of $setup_floor ps"
+set data_swaps 0
+foreach entry $setup_ends {
+  lassign $entry pin end_name cells
+  set slack [pin_slack $pin max]
+  foreach cell $cells {
+    lassign $cell inst out_pin
+    if {$slack >= $setup_floor} {
+      break
+    }
+    set other [twin $inst L SL]
+    if {$other eq "NULL"} {
+      continue
+    }
+    set hold_before [through_hold $out_pin]
+    set original [swap_master $inst $other]
+    set after [pin_slack $pin max]
+    set hold_after [through_hold $out_pin]
+    if {$after >= $slack + 0.3 && $hold_after >= min($hold_before, $margin)} {
+      record_swap $inst $original $other
+      incr data_swaps
+      puts [format "ECO setup swap %d: %s %s to %s, %s %.1f to %.1f ps, hold through it %.1f to %.1f ps" \
+        $data_swaps [$inst getName] [$original getName] [$other getName] $end_name $slack $after $hold_before $hold_after]
+      set slack $after
+    } else {
+      $inst swapMaster $original
+      puts [format "ECO setup try: %s to %s, %s %.1f to %.1f ps, hold through it %.1f to %.1f ps, undone" \
+        [$inst getName] [$other getName] $end_name $slack $after $hold_before $hold_after]
+    }
+  }
+}
+report_corners "after the data paths' setup"
+
+# Setup, where the data path has no more to give: the launch clock is
+# late or the capture clock early, so the clock is the cause. The launch
+# clock's cells go from LVT to SLVT and the capture clock's from SLVT to
+# LVT, nearest the registers first; a swap stays where it raises the
+# endpoint's setup slack by 0.5 ps and neither the worst hold slack nor
+# the worst setup slack of the design falls.
+set clock_swaps 0
+foreach entry $setup_ends {
+  lassign $entry pin end_name
+  if {[pin_slack $pin max] >= $setup_floor} {
+    continue
+  }
+  set end [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] 0]
+  lassign [launch_capture_cells $end] launch_cells capture_cells
+  set candidates {}
+  foreach inst [lrange $launch_cells 0 5] {
+    lappend candidates [list $inst L SL]
+  }
+  foreach inst [lrange $capture_cells 0 3] {
+    lappend candidates [list $inst SL L]
+  }
+  foreach item $candidates {
+    set slack [pin_slack $pin max]
+    if {$slack >= $setup_floor || $clock_swaps >= $max_swaps} {
+      break
+    }
+    lassign $item inst from to
+    set other [twin $inst $from $to]
+    if {$other eq "NULL"} {
+      continue
+    }
+    set hold [worst min]
+    set setup [worst max]
+    set original [swap_master $inst $other]
+    set after [pin_slack $pin max]
+    set new_hold [worst min]
+    set new_setup [worst max]
+    if {$after >= $slack + 0.5 && $new_hold >= $hold - 0.05 && $new_setup >= $setup - 0.05} {
+      record_swap $inst $original $other
+      incr clock_swaps
+      puts [format "ECO clock swap %d (setup): %s %s to %s, %s %.1f to %.1f ps, worst hold %.1f to %.1f ps" \
+        $clock_swaps [$inst getName] [$original getName] [$other getName] $end_name $slack $after $hold $new_hold]
+    } else {
+      $inst swapMaster $original
+      puts [format "ECO clock try (setup): %s to %s, %s %.1f to %.1f ps, worst hold %.1f to %.1f ps, worst setup %.1f to %.1f ps, undone" \
+        [$inst getName] [$other getName] $end_name $slack $after $hold $new_hold $setup $new_setup]
+    }
+  }
+  if {[pin_slack $pin max] < $setup_floor} {
+    puts [format "ECO setup: %s stays at %.1f ps" $end_name [pin_slack $pin max]]
+  }
+}
+report_corners "after the clock's setup"
+
+# Hold buffers in front of the endpoints under the margin, where the
+# endpoint's setup slack has the room
+set hold_ends {}
+foreach end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
+  lappend hold_ends [list [$end pin] [get_full_name [$end pin]]]
+}
+puts "ECO: [llength $hold_ends] endpoints under the hold margin of $margin ps"
+set hold_buffers 0
+set clock_bound {}
+foreach entry $hold_ends {
+  lassign $entry pin end_name
+  set hold [pin_slack $pin min]
+  if {$hold >= $margin} {
+    continue
+  }
+  set setup [pin_slack $pin max]
+  if {$round > 1 || [string first / $end_name] < 0 || $setup < $hold_room} {
+    puts [format "ECO hold: %s at %.1f ps, %.1f ps of setup slack, left to the clock" $end_name $hold $setup]
+    lappend clock_bound $end_name
+    continue
+  }
+  set chain 0
+  while {$hold < $margin && $chain < $hold_chain && [pin_slack $pin max] >= $hold_room} {
+    set buffer [eco_hold_buffer $end_name $hold_cell]
+    lappend changes [list eco_hold_buffer $end_name $hold_cell]
+    incr chain
+    incr hold_buffers
+    set new_hold [pin_slack $pin min]
+    puts [format "ECO hold buffer %d: %s before %s, hold %.1f to %.1f ps" $hold_buffers $buffer $end_name $hold $new_hold]
+    set hold $new_hold
+  }
+  puts [format "ECO hold: %s setup %.1f to %.1f ps" $end_name $setup [pin_slack $pin max]]
+}
+report_corners "after the hold buffers"
+
+# Hold at the endpoints without setup room: the launch and capture
+# clocks leave too narrow a window, so the clock is the cause. The capture
+# clock's cells go from LVT to SLVT (an earlier capture) and the launch
+# clock's from SLVT to LVT (a later launch), nearest the registers first.
+# While the worst hold slack lies under the margin, for each of these
+# endpoints in turn, the first swap that raises its hold slack by half a
+# ps stays, if the worst hold slack of the design does not fall and the
+# worst setup slack stays at its floor. Path objects go stale once a cell
+# is swapped, so only pins and instances are kept across a swap.
+while {[llength $clock_bound] && $clock_swaps < $max_swaps} {
   set hold [worst min]
   set setup [worst max]
   if {$hold >= $margin} {
     break
   }
   set ends {}
-  foreach end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -slack_max $margin] {
-    lappend ends [list [$end pin] [get_full_name [$end pin]] [swap_candidates $end]]
+  foreach end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+    if {[get_full_name [$end pin]] ni $clock_bound} {
+      continue
+    }
+    lassign [launch_capture_cells $end] launch_cells capture_cells
+    set candidates {}
+    foreach inst [lrange $capture_cells 0 5] {
+      lappend candidates [list $inst L SL]
+    }
+    foreach inst [lrange $launch_cells 0 3] {
+      lappend candidates [list $inst SL L]
+    }
+    lappend ends [list [$end pin] [get_full_name [$end pin]] $candidates]
   }
-  set kept {}
+  set kept 0
   foreach entry $ends {
     lassign $entry pin end_name candidates
-    set before [get_property $pin slack_min]
+    set before [pin_slack $pin min]
     foreach item $candidates {
       lassign $item inst from to
       set other [twin $inst $from $to]
       if {$other eq "NULL"} {
         continue
       }
-      set original [$inst getMaster]
-      $inst swapMaster $other
-      set after [get_property $pin slack_min]
+      set original [swap_master $inst $other]
+      set after [pin_slack $pin min]
       set new_hold [worst min]
       set new_setup [worst max]
-      puts [format "ECO try: %s to %s, %s %.1f to %.1f ps, worst hold %.1f ps, worst setup %.1f ps" \
-        [$inst getName] [$other getName] $end_name $before $after $new_hold $new_setup]
       if {$after >= $before + 0.5 && $new_hold >= $hold - 0.05 && $new_setup >= min($setup_floor, $setup)} {
-        set kept [list $inst [$original getName] [$other getName] $end_name $before $after $new_hold $new_setup]
+        record_swap $inst $original $other
+        incr clock_swaps
+        puts [format "ECO clock swap %d (hold): %s %s to %s, %s %.1f to %.1f ps, worst hold %.1f to %.1f ps, worst setup %.1f ps" \
+          $clock_swaps [$inst getName] [$original getName] [$other getName] $end_name $before $after $hold $new_hold $new_setup]
+        set kept 1
         break
       }
       $inst swapMaster $original
     }
-    if {[llength $kept]} {
+    if {$kept} {
       break
     }
   }
-  if {![llength $kept]} {
-    puts [format "ECO: no swap raises the hold slack of the %d worst endpoints" [llength $ends]]
+  if {!$kept} {
+    puts [format "ECO: no clock swap raises the hold slack of the %d endpoints without setup room" [llength $ends]]
     break
   }
-  lassign $kept inst from master end_name before after new_hold new_setup
-  lappend applied [list [$inst getName] $from $master]
-  incr swaps
-  puts [format "ECO swap %d: %s %s to %s, %s %.1f to %.1f ps, worst hold %.1f to %.1f ps, worst setup %.1f ps" \
-    $swaps [$inst getName] $from $master $end_name $before $after $hold $new_hold $new_setup]
 }
 report_corners "after"
-puts "ECO: $swaps swaps"
-if {[worst min] < 0} {
-  puts [format "ECO: hold still misses by %.1f ps" [worst min]]
+foreach end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 50 -endpoint_path_count 1 -slack_max $margin] {
+  puts [format "ECO: hold stays under the margin at %s, %.1f ps" [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]]
 }
+foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_floor] {
+  puts [format "ECO: setup stays under the floor at %s, %.1f ps" [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]]
+}
+puts "ECO: $data_swaps setup swaps on data paths, $clock_swaps clock swaps, $hold_buffers hold buffers"
 
-set out [open $::env(OBJECTS_DIR)/5_4_eco_swaps.tcl w]
-puts $out "# Threshold-voltage swaps of the ECO, written by flow/scripts/top_eco.tcl:"
-puts $out "# instance, master before, master after"
-foreach item $applied {
-  puts $out "eco_swap [list {*}$item]"
+# Buffers behind the drivers of nets whose slew exceeds the limit at a
+# load. The new nets of step 1 count their pin loads only, so their slews
+# are not judged here; they are short.
+set report ""
+if {$round == 1} {
+  set_max_transition $slew_limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+}
+set slew_nets {}
+foreach line [split $report "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)$} [string trim $line] -> pin_name slew]} {
+    continue
+  }
+  set net [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+  if {![dict exists $slew_nets $net]} {
+    dict set slew_nets $net [list $pin_name $slew]
+  }
+}
+set slew_buffers 0
+dict for {net entry} $slew_nets {
+  lassign $entry load slew
+  set driver ""
+  foreach net_pin [get_pins -of_objects [get_nets $net]] {
+    if {[get_property $net_pin direction] eq "output"} {
+      set driver [get_full_name $net_pin]
+    }
+  }
+  if {$driver eq ""} {
+    puts "ECO slew: $net has no driving pin, left at $slew ps at $load"
+    continue
+  }
+  set buffer [eco_slew_buffer $driver $slew_cell]
+  lappend changes [list eco_slew_buffer $driver $slew_cell]
+  incr slew_buffers
+  puts "ECO slew buffer $slew_buffers: $buffer behind $driver, $slew ps at $load"
+}
+puts "ECO: $slew_buffers slew buffers"
+
+set lists {1 5_4_eco_changes.tcl 2 5_6_eco_changes.tcl}
+set out [open $::env(OBJECTS_DIR)/[dict get $lists $round] w]
+puts $out "# Changes of the ECO, in order, written by flow/scripts/top_eco.tcl and"
+puts $out "# made by flow/scripts/top_eco_apply.tcl"
+foreach change $changes {
+  puts $out $change
 }
 close $out

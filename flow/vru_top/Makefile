@@ -185,7 +185,9 @@ grt: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 	$(ORFS_TOP) do-5_1_grt
 
-# Detailed route and filler cells
+# Detailed route and filler cells. The router's result depends on its
+# thread count, so the count is pinned: 12, as in top-route-3.
+ROUTE_CORES = 12
 ROUTE_SETTINGS = DETAILED_ROUTE_ARGS PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL
 
 $(STAMPS)/route.sha: $(TOP_RESULTS)/5_1_grt.odb FORCE
@@ -193,21 +195,28 @@ $(STAMPS)/route.sha: $(TOP_RESULTS)/5_1_grt.odb FORCE
 
 route: $(TOP_RESULTS)/5_3_fillcell.odb
 $(TOP_RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
-	$(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(ORFS_TOP) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
-# ECO on the routed database: threshold-voltage swaps of clock buffers
-# where the extracted parasitics leave hold under the margin
-# (flow/scripts/top_eco.tcl)
-ECO_SETTINGS = ECO_HOLD_MARGIN ECO_SETUP_FLOOR ECO_MAX_SWAPS RCX_RULES
+# ECO on the routed database: hold buffers, setup swaps and slew buffers
+# chosen on extracted parasitics (flow/scripts/top_eco.tcl), then made and
+# routed (flow/scripts/top_eco_apply.tcl). A second round on the result
+# mends what the new routes moved, by swaps alone. Its detailed route runs at a
+# pinned thread count too, 14 as in top-eco-2, so that it repeats.
+ECO_CORES = 14
+ECO_SETTINGS = ECO_HOLD_MARGIN ECO_ROUND2_HOLD_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CHAIN ECO_HOLD_BUFFER ECO_SETUP_FLOOR ECO_MAX_SWAPS \
+  ECO_SLEW_LIMIT ECO_SLEW_BUFFER ECO_REROUTE_NETS RCX_RULES
 
 $(STAMPS)/eco.sha: $(TOP_RESULTS)/5_3_fillcell.odb FORCE
 	$(call update_stamp,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.sdc $(PROJECT_DIR)/constraints/vru_top_flow.sdc \
-	  $(addprefix $(SCRIPTS)/,top_eco.tcl top_eco_apply.tcl top_net_names.tcl),$(call top_values,$(ECO_SETTINGS)))
+	  $(addprefix $(SCRIPTS)/,top_eco.tcl top_eco_apply.tcl top_eco_place.tcl top_net_names.tcl top_route_setup.tcl), \
+  $(call top_values,$(ECO_SETTINGS)); echo threads $(ECO_CORES))
 
 eco: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_route.odb: $(STAMPS)/eco.sha
-	$(ORFS_TOP) run RUN_SCRIPT=$(SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ORFS_TOP) run RUN_SCRIPT=$(SCRIPTS)/top_eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
+	ECO_ROUND=1 $(ORFS_TOP) run RUN_SCRIPT=$(SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_ROUND=1 $(ORFS_TOP) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(SCRIPTS)/top_eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
+	ECO_ROUND=2 $(ORFS_TOP) run RUN_SCRIPT=$(SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=5_6_eco
+	ECO_ROUND=2 $(ORFS_TOP) run RUN_SCRIPT=$(SCRIPTS)/top_eco_apply.tcl RUN_LOG_NAME_STEM=5_7_eco_apply
 
 # Metal fill and the final report on extracted parasitics
 $(STAMPS)/final.sha: $(TOP_RESULTS)/5_route.odb FORCE

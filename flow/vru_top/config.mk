@@ -104,9 +104,31 @@ export POST_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_report.tcl
 export TILE_GDS ?= $(PROJECT_DIR)/build/vru_tile/results/asap7/vru_tile/base/6_final.gds
 export ADDITIONAL_GDS = $(TILE_GDS)
 
-# ECO on the routed database (flow/scripts/top_eco.tcl): LVT and SLVT swaps
-# of clock buffers on the worst hold paths until the worst hold slack on
-# extracted parasitics reaches the margin, with setup kept at its floor
-export ECO_HOLD_MARGIN = 4
+# ECO on the routed database (flow/scripts/top_eco.tcl), judged on the
+# extracted parasitics at both corners through the tile's views:
+# - a hold buffer in front of each endpoint under the hold margin, up to
+#   three in a row, while its setup slack has 40 ps of room (a buffer costs
+#   about 18 ps at the slow corner). The margin is 6 ps:
+#   the views time the lane sums' hold up to 2.6 ps more kindly than the
+#   flat netlist (runs/view-correlation-1.rst);
+# - LVT to SLVT swaps on the data paths under the setup floor of 5 ps (the
+#   views are up to 3.4 ps kinder for setup);
+# - clock-cell swaps only for hold endpoints without setup room;
+# - a buffer behind the driver of every net with a slew above 260 ps, under
+#   the design's 290 ps, so that sign-off's extraction leaves room.
+export ECO_HOLD_MARGIN = 6
+# Round 2 swaps clock cells only, and each swap moves every register of a
+# clock gate's tree and the mean arrival that the port budgets count from,
+# which its own timing does not follow. It mends the misses that the new
+# routes made, to a margin of 2 ps, and leaves the rest of round 1's margin.
+export ECO_ROUND2_HOLD_MARGIN = 2
+export ECO_HOLD_SETUP_ROOM = 40
+export ECO_HOLD_CHAIN = 3
+export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 export ECO_SETUP_FLOOR = 5
 export ECO_MAX_SWAPS = 30
+export ECO_SLEW_LIMIT = 260
+export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
+# Scan-enable net of u_spine.element_port[15], which the detailed router
+# cannot rip up and route again in part: routed afresh (runs/top-eco-2.rst)
+export ECO_REROUTE_NETS = net3832
