@@ -181,3 +181,13 @@ sources.VSS = [
   ["M9", 558.744, 75.0],
   ["M9", 558.744, 125.0],
 ]
+
+# Committed hand-off views, equal to the ones that make handoff writes from
+# the final database
+[[rebuilt]]
+committed = "views/lef/vru_top.lef"
+built = "build/handoff/lef/vru_top.lef"
+
+[[rebuilt]]
+committed = "views/lib/vru_top_*.lib"
+built = "build/handoff/lib/vru_top_*.lib"
