@@ -44,11 +44,26 @@ proc eco_hold_buffer {pin_name master} {
   return [get_full_name $buffer]
 }
 
-# A buffer behind a driver pin that drives every load of its net, placed
-# at the driver
+# A buffer behind a driver pin that drives every load of its net. A tile's
+# output is slow because the tile drives it weakly, so the buffer goes at
+# the driver. A top cell's long net is slow because of its wire, so the
+# buffer goes halfway to the farthest load and splits the wire in two.
 proc eco_slew_buffer {pin_name master} {
-  set net [get_nets -of_objects [get_pins $pin_name]]
-  set buffer [insert_buffer -buffer_cell $master -net $net \
-    -location [eco_pin_location $pin_name] -buffer_name eco_slew]
+  set driver [get_pins $pin_name]
+  set net [get_nets -of_objects $driver]
+  set location [eco_pin_location $pin_name]
+  if {![[[[sta::sta_to_db_pin $driver] getInst] getMaster] isBlock]} {
+    lassign $location x y
+    set farthest -1
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [eco_pin_location [get_full_name $load]] load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set location [list [expr {($x + $load_x) / 2.0}] [expr {($y + $load_y) / 2.0}]]
+      }
+    }
+  }
+  set buffer [insert_buffer -buffer_cell $master -net $net -location $location -buffer_name eco_slew]
   return [get_full_name $buffer]
 }
