@@ -9,8 +9,8 @@ These notes give what you need beyond that to place, connect, clock and test the
 
 Each figure names the run that measured it, and the runs are recorded in runs/. Pin positions, bands
 and supplies were measured on the final database of the top and on the tile abstract that the run
-signoff-top-5 read. The outline, pins, bands and grid are frozen, and the top of signoff-top-6 keeps
-them. The unit is not yet signed off as a whole (see `Open items`_).
+signoff-top-5 read. The outline, pins, bands and grid are frozen, and the tops of signoff-top-6 and
+signoff-top-7 keep them. The unit is not yet signed off as a whole (see `Open items`_).
 
 Outline and layers
 ------------------
@@ -425,8 +425,9 @@ the arrivals given in `Clocks`_.
 Open items
 ----------
 
-The tile has passed sign-off, but the top and the unit as a whole have not. These items are open,
-and the first three stand in the pending list of sign-off.
+The tile has passed sign-off with the release bars. The top meets its timing in sign-off, but one
+slew is over the limit, so the unit as a whole is not signed off. These items are open, and the
+first stands in the pending list of sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -435,17 +436,10 @@ and the first three stand in the pending list of sign-off.
    * - Item
      - Figure
      - Run
-   * - Through the tile's corrected views the routed top misses setup on a node input of u_tile_15
-       and hold on the hop register u_spine.hop[8], which takes u_tile_8's lane sum. The ECO on the
-       routed top swaps clock cells only, which cannot close both sides of hop[8].
-     - setup -4.8 ps at SS, hold -2.2 ps at FF
-     - signoff-top-6
-   * - Three spine register inputs fed by tile lane sums across three columns exceed the slew limit.
-     - 335.4 ps against 320 ps at SS
-     - signoff-top-6
-   * - The flat timing of both levels misses on the same paths.
-     - setup -7.5 ps at SS, hold -3.5 ps at FF
-     - top-route-3
+   * - One spine register input, u_spine.hop[7].b[30], exceeds the slew limit. Its net runs from
+       u_tile_10 through two of the top's buffers and 128 um of wire, and needs a repeater halfway.
+     - 394.9 ps against 320 ps at SS
+     - signoff-top-7
    * - The tile's view times three classes of boundary path more than 5 ps more kindly than the flat
        netlist: the lane sums' hold at SS and setup at FF, and the scan inputs fed from the unit's
        ports.

@@ -6,56 +6,61 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
 tree the clocks are ideal. Area is the cell area without taps and fill. A dash means that the stage
 did not measure the figure.
 
-====================  ===============  ========  ========  ========  ==========  =====  ========  ========================
-Run                   Stage            WNS ps    TNS ps    Hold ps   Overflow    DRC    Area um2  Record
-====================  ===============  ========  ========  ========  ==========  =====  ========  ========================
-tile trial_speed      synthesis        -30.9     -1,135    -         -           -      1,169     tile-synthesis-1
-tile trial_area       synthesis        +126.0    0         -         -           -      1,139     tile-synthesis-1
-tile base 1st         placement        +4.6      0         -         -           -      1,294     tile-place-1
-tile base 3rd         placement        +46.2     0         -         -           -      1,615     tile-place-2
-tile lvtsynth 2nd     placement        +24.4     0         -         -           -      1,641     tile-place-2
-tile base 6th         placement        +35.2     0         -         -           -      1,903     tile-place-3
-tile base             clock tree       +11.9     0         +11.9     -           -      2,013     tile-route-1
-tile base             global route     +10.7     0         +12.1     0           -      2,015     tile-route-1
-tile base             detailed route   -         -         -         -           0      2,015     tile-route-1
-tile base             extracted        +32.2     0         +10.5     -           0      2,014     signoff-tile-2
-top P1                placement        -201      -3,240    -         -           -      1,834     top-place-1
-top P3                placement        -222      -2,114    -         -           -      1,854     top-place-1
-top P7                placement        +69.4     0         -         -           -      1,861     top-place-1
-top R8                placement        -14.5     -49.5     -         -           -      -         top-cts-1
-top R8                clock tree       -24.6     -129.8    -134.3    -           -      -         top-cts-1
-top G9                global route     -         -         -         30,745      -      -         top-cts-1
-tile T1 (61.44 um)    extracted        +24.2     0         +8.6      -           -      2,024     tile-route-2
-tile T3 (61.44 um)    clock tree       +14.0     0         +11.8     -           -      2,020     tile-route-2
-tile T3 (61.44 um)    global route     -         -         -         0           -      -         tile-route-2
-tile T3 (61.44 um)    extracted        +27.9     0         +9.0      -           0      2,024     signoff-tile-3
-top P10               placement        -200.8    -966      -         -           -      -         top-place-2
-top P11               placement        -113.9    -303      -         -           -      -         top-place-2
-top C11               clock tree       -251.1    -         -125.6    -           -      -         top-place-2
-top P12               placement        -35.1     -35       -         -           -      2,224     top-place-2
-top C12               clock tree       -80.1     -1,371    -11.3     -           -      -         top-place-2
-top G13               global route     -250.1    -         +5.9      0           -      -         top-place-2
-top R1                detailed route   -         -         -         -           1      -         top-route-1
-top R1                extracted (flow) -142.6    -1,234    -10.5     -           1      -         top-route-1
-top R1                sign-off, SS     -142.6    -993      -10.5     -           1      -         signoff-top-1
-top R1                sign-off, full   -142.6    -993      -10.5     -           705    3,505     signoff-top-2
-top R2                placement        +35.5     0         -         -           -      2,245     top-route-2
-top R2                clock tree       +3.9      -         +4.8      -           -      -         top-route-2
-top R2                global route     -36.7     -         +8.2      0           -      -         top-route-2
-top R2                detailed route   -         -         -         -           0      -         top-route-2
-top R2                extracted (flow) +7.1      0         -16.1     -           0      -         top-route-2
-top R2                sign-off, full   +7.1      0         -16.2     -           0      3,509     signoff-top-3
-top R2 ECO            extracted (flow) +23.6     0         -0.8      -           -      -         top-eco-1
-top R2 ECO            sign-off, full   +21.0     0         +0.8      -           0      3,509     signoff-top-5
-tile T3 (61.44 um)    sign-off, full   +27.9     0         +9.0      -           0      2,024     signoff-tile-4
-top R3                placement        +71.6     0         -         -           -      2,246     top-route-3
-top R3                clock tree       +9.9      0         +6.2      -           -      -         top-route-3
-top R3                global route     -21.3     -21.3     +1.9      0           -      -         top-route-3
-top R3                detailed route   -         -         -         -           0      -         top-route-3
-top R3 ECO            extracted (flow) -4.8      -4.8      -2.2      -           -      -         top-route-3
-top R3 ECO            sign-off, full   -4.8      -4.8      -2.2      -           0      3,590     signoff-top-6
-====================  ===============  ========  ========  ========  ==========  =====  ========  ========================
+====================  ================  ========  ========  ========  ==========  =====  ========  ========================
+Run                   Stage             WNS ps    TNS ps    Hold ps   Overflow    DRC    Area um2  Record
+====================  ================  ========  ========  ========  ==========  =====  ========  ========================
+tile trial_speed      synthesis         -30.9     -1,135    -         -           -      1,169     tile-synthesis-1
+tile trial_area       synthesis         +126.0    0         -         -           -      1,139     tile-synthesis-1
+tile base 1st         placement         +4.6      0         -         -           -      1,294     tile-place-1
+tile base 3rd         placement         +46.2     0         -         -           -      1,615     tile-place-2
+tile lvtsynth 2nd     placement         +24.4     0         -         -           -      1,641     tile-place-2
+tile base 6th         placement         +35.2     0         -         -           -      1,903     tile-place-3
+tile base             clock tree        +11.9     0         +11.9     -           -      2,013     tile-route-1
+tile base             global route      +10.7     0         +12.1     0           -      2,015     tile-route-1
+tile base             detailed route    -         -         -         -           0      2,015     tile-route-1
+tile base             extracted         +32.2     0         +10.5     -           0      2,014     signoff-tile-2
+top P1                placement         -201      -3,240    -         -           -      1,834     top-place-1
+top P3                placement         -222      -2,114    -         -           -      1,854     top-place-1
+top P7                placement         +69.4     0         -         -           -      1,861     top-place-1
+top R8                placement         -14.5     -49.5     -         -           -      -         top-cts-1
+top R8                clock tree        -24.6     -129.8    -134.3    -           -      -         top-cts-1
+top G9                global route      -         -         -         30,745      -      -         top-cts-1
+tile T1 (61.44 um)    extracted         +24.2     0         +8.6      -           -      2,024     tile-route-2
+tile T3 (61.44 um)    clock tree        +14.0     0         +11.8     -           -      2,020     tile-route-2
+tile T3 (61.44 um)    global route      -         -         -         0           -      -         tile-route-2
+tile T3 (61.44 um)    extracted         +27.9     0         +9.0      -           0      2,024     signoff-tile-3
+top P10               placement         -200.8    -966      -         -           -      -         top-place-2
+top P11               placement         -113.9    -303      -         -           -      -         top-place-2
+top C11               clock tree        -251.1    -         -125.6    -           -      -         top-place-2
+top P12               placement         -35.1     -35       -         -           -      2,224     top-place-2
+top C12               clock tree        -80.1     -1,371    -11.3     -           -      -         top-place-2
+top G13               global route      -250.1    -         +5.9      0           -      -         top-place-2
+top R1                detailed route    -         -         -         -           1      -         top-route-1
+top R1                extracted (flow)  -142.6    -1,234    -10.5     -           1      -         top-route-1
+top R1                sign-off, SS      -142.6    -993      -10.5     -           1      -         signoff-top-1
+top R1                sign-off, full    -142.6    -993      -10.5     -           705    3,505     signoff-top-2
+top R2                placement         +35.5     0         -         -           -      2,245     top-route-2
+top R2                clock tree        +3.9      -         +4.8      -           -      -         top-route-2
+top R2                global route      -36.7     -         +8.2      0           -      -         top-route-2
+top R2                detailed route    -         -         -         -           0      -         top-route-2
+top R2                extracted (flow)  +7.1      0         -16.1     -           0      -         top-route-2
+top R2                sign-off, full    +7.1      0         -16.2     -           0      3,509     signoff-top-3
+top R2 ECO            extracted (flow)  +23.6     0         -0.8      -           -      -         top-eco-1
+top R2 ECO            sign-off, full    +21.0     0         +0.8      -           0      3,509     signoff-top-5
+tile T3 (61.44 um)    sign-off, full    +27.9     0         +9.0      -           0      2,024     signoff-tile-4
+top R3                placement         +71.6     0         -         -           -      2,246     top-route-3
+top R3                clock tree        +9.9      0         +6.2      -           -      -         top-route-3
+top R3                global route      -21.3     -21.3     +1.9      0           -      -         top-route-3
+top R3                detailed route    -         -         -         -           0      -         top-route-3
+top R3 ECO            extracted (flow)  -4.8      -4.8      -2.2      -           -      -         top-route-3
+top R3 ECO            sign-off, full    -4.8      -4.8      -2.2      -           0      3,590     signoff-top-6
+tile T3 (61.44 um)    release, full     +27.9     0         +9.0      -           0      2,024     signoff-tile-5
+top R3 ECO2 round 1   extracted (flow)  +5.6      0         -0.9      -           0      -         top-eco-2
+top R3 ECO2 round 2   extracted (flow)  +5.6      0         +2.3      -           0      -         top-eco-2
+top R3 ECO2           sign-off, full    +5.7      0         +2.3      -           0      3,611     signoff-top-7
+====================  ================  ========  ========  ========  ==========  =====  ========  ========================
 
 The bench and mutant runs are in function-1 to function-3, the lane count in lanes-1, the tile's
-view against the flat netlist in view-correlation-1, and the bench on the final netlists in
-bench-final-1 and bench-final-2.
+view against the flat netlist in view-correlation-1, the bench on the final netlists in
+bench-final-1 and bench-final-2, and the project's checks on the ECO's database (flat timing, the
+view against it, the budgets, the bench and the scan shift) in eco-checks-1.

@@ -8,13 +8,13 @@ top (vru_top) that holds the spine, the sequencer and the AXI4-Lite registers.
 
 ![Routed top: sixteen tiles in two rows of eight, the west region at the left](runs/vru_top_routed.png)
 
-The tile (vru_tile) passes sign-off on its frozen outline (runs/signoff-tile-4.rst). The top
-(vru_top) was rebuilt against corrected timing views of the tile: the views that the earlier top
-passed with left the 5% derates out of the tile's part of every boundary path and timed those paths
-up to 52 ps more kindly than the flat netlist (runs/view-correlation-1.rst). Through the corrected
-views the routed top misses setup by 4.8 ps at SS and hold by 2.2 ps at FF, and three pins of the
-spine exceed the slew limit (runs/top-route-3.rst, runs/signoff-top-6.rst). The unit is therefore
-not signed off: those items stand in signoff/pending, and the flat timing of both levels is open.
+The tile (vru_tile) passes sign-off with the release bars (runs/signoff-tile-5.rst). The top
+(vru_top) was rebuilt against corrected timing views of the tile, and an ECO on its routed database
+now mends hold and slew on the data paths, with buffers placed beside their pins and only the
+touched nets routed again (runs/top-eco-2.rst). Its timing passes at every mode and corner, setup
+by 5.7 ps at SS and hold by 2.3 ps at FF, but one spine register input still exceeds the slew limit
+(394.9 ps against 320), so sign-off gives SIGNOFF OPEN and the unit is not signed off
+(runs/signoff-top-7.rst). That item stands in signoff/pending.
 
 RTL freeze is declared. The RTL and the outline of both levels (doc/plan.rst, sections Floorplan and
 RTL freeze) are frozen from commit d475249 on, and a later RTL change needs a reason from a report,
@@ -24,9 +24,9 @@ a review or a failing test. Line and branch coverage runs in CI from the freeze 
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Issue interval, 256 elements, final netlists of both levels | at most 24 cycles | 24 | bench-final-2 | 9d0a904 |
-| Latency, last element to result, final netlists | at most 40 cycles | 39 | bench-final-2 | 9d0a904 |
-| Latency of a length-0 command, final netlists | at most 40 cycles | 40 | bench-final-2 | 9d0a904 |
+| Issue interval, 256 elements, final netlists of both levels | at most 24 cycles | 24 | eco-checks-1 | 017530e |
+| Latency, last element to result, final netlists | at most 40 cycles | 39 | eco-checks-1 | 017530e |
+| Latency of a length-0 command, final netlists | at most 40 cycles | 40 | eco-checks-1 | 017530e |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 30 / 19, tile 30 / 19 (both survivors proved equivalent) | signoff-top-6, signoff-tile-4, function-3 | fc8cfcc |
 | RTL coverage, lines / branches | 90% / 90% | top 98.1% / 90.7%, tile 100% / 100% | function-top, signoff-tile-4 | fc8cfcc |
 | Tile setup / hold, extracted | met at SS / FF | +27.9 ps / +9.0 ps | signoff-tile-4 | fc8cfcc |
@@ -39,20 +39,21 @@ a review or a failing test. Line and branch coverage runs in CI from the freeze 
 | Tile DRC and LVS | no marker beyond a stock block's | 0 (36 of 49 windows) and 0 | signoff-tile-4 | fc8cfcc |
 | Tile scan chains | every flip-flop on a chain that shifts | 4 chains of 317 and 318, clean | make scan-shift-tile | b071bdb |
 | Control outputs after reset | known | known after both resets | make reset-x | efcc841 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-tile-4 | fc8cfcc |
-| Tile view against the flat netlist | no kinder than flat, within 5 ps | within 5 ps on all classes but three: lane sums' hold 8.0 ps at SS and setup 16.3 ps at FF, port-fed scan inputs 13.1 ps (open) | top-route-3, view-correlation-1 | 9d0a904 |
-| Top setup / hold, extracted, through the tile's views | met at SS / FF | setup -4.8 ps at SS, hold -2.2 ps at FF (open) | signoff-top-6 | 9d0a904 |
-| Top slew at SS | at most 320 ps | 335.4 ps at 3 pins (open) | signoff-top-6 | 9d0a904 |
-| Top port skew | within 44.45 ps of the mean | 39.0 ps | signoff-top-6 | 9d0a904 |
-| Top DRC and LVS | no marker beyond a stock block's | 0 (183 of 912 windows) and 0 | signoff-top-6 | 9d0a904 |
-| Top router markers | none | 0 | top-route-3 | 9d0a904 |
-| Top static IR drop | 2% (share of 3%) | top 1.44% (VDD) and 1.72% (VSS); with the tile's, 1.68% and 2.01% of 3% | signoff-top-6 | 9d0a904 |
-| Top die area | at most 86,196 um2 | 86,195.4 um2 | signoff-top-6 | 9d0a904 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical and record (open), 27 checks passed | signoff-top-6 | 9d0a904 |
-| Top scan chains | every flip-flop on a chain that shifts | 9 chains, longest 3,156 flip-flops, shift clean | make scan-shift-top | 9d0a904 |
-| Flat timing of both levels | met at SS / FF | setup -7.5 ps at SS, hold -3.5 ps at FF (open) | top-route-3 | 9d0a904 |
-| Tile budgets on the routed top | met | missed: node inputs up to 322 ps against 100 ps, sums' hold up to 104 ps (open) | top-route-3 | 9d0a904 |
-| Clock arrival, tiles against the top's registers | balanced | tiles 16 ps early on the routed top (global route saw 16.5 ps, the tree 4.7 ps late) | top-route-3 | 9d0a904 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks | signoff-tile-5 | cd35b0c |
+| Tile view against the flat netlist | no kinder than flat, within 5 ps | within 5 ps on all classes but three: lane sums' hold 7.8 ps at SS and setup 10.3 ps at FF, port-fed scan inputs 14.0 ps (open) | eco-checks-1 | 017530e |
+| Top setup / hold, extracted, through the tile's views | met at SS / FF | +5.7 ps at SS, +2.3 ps at FF | signoff-top-7 | 017530e |
+| Top ECO | mends the routed top | 208 buffers routed (0 router markers), 28 swaps | top-eco-2 | 017530e |
+| Top slew at SS | at most 320 ps | 394.9 ps at 1 pin (open) | signoff-top-7 | 017530e |
+| Top port skew | within 44.45 ps of the mean | 39.8 ps | signoff-top-7 | 017530e |
+| Top DRC and LVS | no marker beyond a stock block's | 0 (183 of 912 windows) and 0 | signoff-top-7 | 017530e |
+| Top router markers, ECO route included | none | 0 | top-eco-2 | 017530e |
+| Top static IR drop | 2% (share of 3%) | 1.44% (VDD) and 1.72% (VSS); the tile's 0.29% | signoff-top-7, signoff-tile-5 | 017530e |
+| Top die area | at most 86,196 um2 | 86,195.4 um2 | signoff-top-7 | 017530e |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: electrical (1 pin), 29 checks passed | signoff-top-7 | c7b32ff |
+| Top scan chains | every flip-flop on a chain that shifts | 9 chains, longest 3,156 flip-flops, shift clean | eco-checks-1 | 017530e |
+| Flat timing of both levels | met at SS / FF | setup +3.3 ps at SS; hold -0.3 ps at FF at 2 endpoints, a port-fed path (open) | eco-checks-1 | 017530e |
+| Tile budgets on the routed top | met | missed: node inputs up to 323 ps against 100 ps, sums required up to 58 ps after the tile's clock against 0 (open) | eco-checks-1 | 017530e |
+| Clock arrival, tiles against the top's registers | balanced | tiles 19 ps early on the routed top | top-eco-2 | 017530e |
 | Channels between tiles | at most 10 um | 7.248 um between columns, 7.68 um between rows | top-place-2 | b12e8f2 |
 | M6 tracks kept free | one third | 33.3%, in full-width bands | top-place-2 | b12e8f2 |
 | Planned size at 16 lanes | about 396,000 cells (estimate) | corrected to 305,995 placed, 271,208 logic cells (doc/plan.rst) | signoff-tile-4, signoff-top-6 | 9d0a904 |
@@ -66,32 +67,42 @@ Closed: the specification (doc/plan.rst, doc/interface.rst, doc/design_review.rs
 integration notes (doc/integration.rst), the reference model and its vectors, the RTL of every unit
 at 16 lanes, the top bench (eleven runs) and the tile's bench at its own ports, the proofs of the two
 surviving mutants, the constraints of both levels in modes func and shift, the tile from RTL to GDS
-with SIGNOFF PASS, the top from RTL to GDS, the tile's timing views (derated checks over slew, the
-latest and earliest clock-to-output), the bench on the final netlists of both levels, the hand-off
-set with its read-back (make handoff), and the project's own checks, each seen to fail on its bad
-input.
+with SIGNOFF PASS under the release bars, the top from RTL to GDS with its timing met in sign-off,
+the ECO stage on the routed top (hold and slew buffers routed into the untouched database, setup by
+swaps, clock swaps only where the clock is the cause), the timing views of both levels (derated
+checks over slew, the latest and earliest clock-to-output, the top's ports related to clk or
+reg_clk), the hand-off views committed in views/ and held by sign-off's rebuilt check, the bench on
+the final netlists of both levels, the hand-off set with its read-back (make handoff), and the
+project's own checks, each seen to fail on its bad input.
 
 Open, with the items that sign-off measures in signoff/pending:
 
-- The top misses setup by 4.8 ps at SS (u_spine.hop[15] into u_tile_15's node adder) and hold by
-  2.2 ps at FF (u_tile_8's lane sum into u_spine.hop[8]) through the corrected views, and the flat
-  timing by 7.5 and 3.5 ps on the same paths (top-route-3, signoff-top-6). The ECO on the routed top
-  swaps clock cells only, and hop[8] both takes the tile's sum and drives its node adder. The hold
-  paths need the data-path ECO, which must insert its buffers into the untouched routed database:
-  the earlier attempt re-routed every net because extraction had dropped the router's patches.
-- Three spine register inputs fed by tile lane sums across three columns exceed the 320 ps slew
-  limit (335.4 ps at SS); the flow repairs slew before detailed routing only.
+- One spine register input, u_spine.hop[7].b[30], exceeds the 320 ps slew limit (394.9 ps at SS,
+  signoff-top-7). Its net runs from u_tile_10 through two of the top's buffers and 128 um of wire,
+  and the ECO put its slew buffer at the driver rather than halfway. flow/scripts/top_eco_place.tcl
+  now places the buffer of a top cell's net halfway to its farthest load; that form has not been
+  routed or signed off yet.
+- The flat timing misses hold at FF by 0.3 ps at two endpoints, on the port rst_n into the result
+  FIFO's valid register (eco-checks-1). The flat run counts the port's budget from the mean clock
+  arrival at every register of the unit, the tiles' included; sign-off, through the views, counts
+  from the top's registers and finds +3.1 ps there.
 - The tile's view stays within 5 ps of the flat netlist on every class of boundary path but three
   (runs/view-correlation-1.rst, top-route-3).
-- The top does not meet the tile's port budgets (make tile-budgets): the budgets of 100 ps on the
-  inputs and 0 ps of hold on the outputs cannot hold a spine register's clock-to-output and the 5%
-  derate together. The budgets are to be set from the measured figures and the tile closed again.
-- The clock estimates before detailed routing shift the tiles against the top's registers by about
-  20 ps (runs/top-route-3.rst): the platform's layer resistances lie above the extraction rules' on
-  M2 to M4. Calibrating them, and balancing the tiles again after global route, are the fixes.
+- The top does not meet the tile's port budgets (make tile-budgets). The node inputs arrive about
+  250 to 320 ps after the tile's clock against a budget of 100 ps, and the tile's first node stage
+  takes about 600 ps of the 862 that remain, so raising the budget would fail the tile. The hop
+  registers' placement and clock-to-output, the hold buffers that the tile's hold window asks for,
+  and the head of the tile's first stage are the causes to work on.
+- The clock estimates before detailed routing shift the tiles against the top's registers: on the
+  ECO's database the tiles' registers are clocked 19 ps before the top's on average at SS
+  (6_top_clock_tree.rpt of top-eco-2). The platform's layer resistances lie above the extraction
+  rules' on M2 to M4. Calibrating them, and balancing the tiles again after global route, are the
+  fixes.
 - The sequencer and the result FIFO spill out of the 11.664 um west region into the south strip.
-- The top's Liberty view in the hand-off set is nominal; the hand-off views are not yet committed or
-  held by sign-off's [[rebuilt]]. The scan scripts of the two levels still repeat common steps.
+- The scan scripts of the two levels still repeat common steps; merging them changes inputs of both
+  flows and needs both levels rebuilt.
+- Release 1.0 is not made: it needs `make signoff` from a clean checkout (about five hours), with
+  SIGNOFF PASS on both levels, which the open slew item prevents.
 - The top's DRC ran on the share of windows that sign-off samples.
 
 ## Running it
