@@ -79,3 +79,13 @@ The final report's tree report (6_top_clock_tree.rpt, clock arrivals at SS midwa
 and late) gives the top's 4,538 registers a mean of 573.0 ps and the tiles' registers, counted
 with the tile's own 183.1 ps, 554.0 ps: the tiles are clocked 19 ps early. The 16 tiles range from
 514.0 ps (u_tile_7) to 598.1 ps (u_tile_11). reg_clk's registers lie at 579.5 ps.
+
+Hand-off set
+------------
+
+``make -j4 handoff`` wrote the 22 files of the set from these databases (manifest of commit
+c5a235d, work tree clean), and ``make handoff-readback`` read them back: 16 sessions passed, among
+them the top linked with the tile's netlist and with its Liberty view at each corner, every SPEF
+annotating its netlist, and each LEF read into OpenROAD with its netlist. The top's GDS is
+60,301,864 bytes (sha256 ab000768...), its netlist c32b05ef..., its SPEF 3d63a5de... at each
+corner; the LEF and Liberty files equal the committed ones in views/.
