@@ -71,7 +71,9 @@ top-synth:
 top-place:
 	$(MAKE) -C flow/vru_top place report NUM_CORES=$(CORES)
 
-top-final:
+# The top reads the tile's views, so it waits for them; under make -j2 the
+# tile's sign-off then runs beside the top's flow
+top-final: tile-handoff-views
 	$(MAKE) -C flow/vru_top views synth plan floorplan place report cts grt route eco final gds picture NUM_CORES=$(CORES)
 
 # Floorplan and scan targets

@@ -59,6 +59,7 @@ set hold_chain $::env(ECO_HOLD_CHAIN)
 set hold_cell $::env(ECO_HOLD_BUFFER)
 set slew_limit $::env(ECO_SLEW_LIMIT)
 set slew_cell $::env(ECO_SLEW_BUFFER)
+set port_margin $::env(ECO_PORT_HOLD_MARGIN)
 source $::env(TOP_SCRIPTS)/top_eco_place.tcl
 
 # Extracted parasitics at every corner: the stock report reads them once,
@@ -344,19 +345,40 @@ foreach entry $setup_ends {
 }
 report_corners "after the clock's setup"
 
-# Hold buffers in front of the endpoints under the margin, where the
+# The hold margin of an endpoint. The port budgets count from the mean
+# clock arrival at the registers. Here the tiles are timed by their views,
+# so that mean holds the tiles' clock pins; in the netlist of both levels it
+# holds every register of the tiles, which are clocked earlier than the
+# top's. A hold path from a data input port is therefore ECO_PORT_HOLD_MARGIN
+# ps worse in that netlist than here, and gets that much more margin.
+set data_ports [get_full_name [all_inputs -no_clocks]]
+
+proc end_margin {end} {
+  foreach path_pin [[$end path] pins] {
+    if {[get_full_name $path_pin] in $::data_ports} {
+      return [expr {$::margin + $::port_margin}]
+    }
+  }
+  return $::margin
+}
+
+# Hold buffers in front of the endpoints under their margin, where the
 # endpoint's setup slack has the room
 set hold_ends {}
-foreach end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
-  lappend hold_ends [list [$end pin] [get_full_name [$end pin]]]
+foreach end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 5000 -endpoint_path_count 1 \
+  -slack_max [expr {$margin + $port_margin}]] {
+  set end_margin [end_margin $end]
+  if {[sta::time_sta_ui [$end slack]] < $end_margin} {
+    lappend hold_ends [list [$end pin] [get_full_name [$end pin]] $end_margin]
+  }
 }
-puts "ECO: [llength $hold_ends] endpoints under the hold margin of $margin ps"
+puts "ECO: [llength $hold_ends] endpoints under the hold margin of $margin ps, $port_margin ps more from a data input port"
 set hold_buffers 0
 set clock_bound {}
 foreach entry $hold_ends {
-  lassign $entry pin end_name
+  lassign $entry pin end_name end_margin
   set hold [pin_slack $pin min]
-  if {$hold >= $margin} {
+  if {$hold >= $end_margin} {
     continue
   }
   set setup [pin_slack $pin max]
@@ -366,7 +388,7 @@ foreach entry $hold_ends {
     continue
   }
   set chain 0
-  while {$hold < $margin && $chain < $hold_chain && [pin_slack $pin max] >= $hold_room} {
+  while {$hold < $end_margin && $chain < $hold_chain && [pin_slack $pin max] >= $hold_room} {
     set buffer [eco_hold_buffer $end_name $hold_cell]
     lappend changes [list eco_hold_buffer $end_name $hold_cell]
     incr chain
@@ -383,20 +405,17 @@ report_corners "after the hold buffers"
 # clocks leave too narrow a window, so the clock is the cause. The capture
 # clock's cells go from LVT to SLVT (an earlier capture) and the launch
 # clock's from SLVT to LVT (a later launch), nearest the registers first.
-# While the worst hold slack lies under the margin, for each of these
-# endpoints in turn, the first swap that raises its hold slack by half a
+# While any of these endpoints lies under its margin, for each in turn, the first swap that raises its hold slack by half a
 # ps stays, if the worst hold slack of the design does not fall and the
 # worst setup slack stays at its floor. Path objects go stale once a cell
 # is swapped, so only pins and instances are kept across a swap.
 while {[llength $clock_bound] && $clock_swaps < $max_swaps} {
   set hold [worst min]
   set setup [worst max]
-  if {$hold >= $margin} {
-    break
-  }
   set ends {}
-  foreach end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
-    if {[get_full_name [$end pin]] ni $clock_bound} {
+  foreach end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max [expr {$margin + $port_margin}]] {
+    if {[get_full_name [$end pin]] ni $clock_bound || [sta::time_sta_ui [$end slack]] >= [end_margin $end]} {
       continue
     }
     lassign [launch_capture_cells $end] launch_cells capture_cells
@@ -408,6 +427,9 @@ while {[llength $clock_bound] && $clock_swaps < $max_swaps} {
       lappend candidates [list $inst SL L]
     }
     lappend ends [list [$end pin] [get_full_name [$end pin]] $candidates]
+  }
+  if {![llength $ends]} {
+    break
   }
   set kept 0
   foreach entry $ends {
@@ -443,8 +465,13 @@ while {[llength $clock_bound] && $clock_swaps < $max_swaps} {
   }
 }
 report_corners "after"
-foreach end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 50 -endpoint_path_count 1 -slack_max $margin] {
-  puts [format "ECO: hold stays under the margin at %s, %.1f ps" [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]]
+foreach end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 50 -endpoint_path_count 1 \
+  -slack_max [expr {$margin + $port_margin}]] {
+  set end_margin [end_margin $end]
+  if {[sta::time_sta_ui [$end slack]] < $end_margin} {
+    puts [format "ECO: hold stays under the margin of %.1f ps at %s, %.1f ps" $end_margin [get_full_name [$end pin]] \
+      [sta::time_sta_ui [$end slack]]]
+  }
 }
 foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_floor] {
   puts [format "ECO: setup stays under the floor at %s, %.1f ps" [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]]

@@ -203,7 +203,7 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
 # mends what the new routes moved, by swaps alone. Its detailed route runs at a
 # pinned thread count too, 14 as in top-eco-2, so that it repeats.
 ECO_CORES = 14
-ECO_SETTINGS = ECO_HOLD_MARGIN ECO_ROUND2_HOLD_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CHAIN ECO_HOLD_BUFFER ECO_SETUP_FLOOR ECO_MAX_SWAPS \
+ECO_SETTINGS = ECO_HOLD_MARGIN ECO_ROUND2_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CHAIN ECO_HOLD_BUFFER ECO_SETUP_FLOOR ECO_MAX_SWAPS \
   ECO_SLEW_LIMIT ECO_SLEW_BUFFER ECO_REROUTE_NETS RCX_RULES
 
 $(STAMPS)/eco.sha: $(TOP_RESULTS)/5_3_fillcell.odb FORCE

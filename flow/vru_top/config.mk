@@ -122,6 +122,12 @@ export ECO_HOLD_MARGIN = 6
 # which its own timing does not follow. It mends the misses that the new
 # routes made, to a margin of 2 ps, and leaves the rest of round 1's margin.
 export ECO_ROUND2_HOLD_MARGIN = 2
+# A hold path from a data input port counts from the mean clock arrival
+# over the registers, which in the netlist of both levels takes in the
+# tiles' registers, clocked earlier than the top's: rst_n into
+# u_sequencer.u_result_fifo.out_valid held by +3.1 ps here and by -0.3 ps
+# there (runs/eco-checks-1.rst). Such endpoints get 4 ps more margin.
+export ECO_PORT_HOLD_MARGIN = 4
 export ECO_HOLD_SETUP_ROOM = 40
 export ECO_HOLD_CHAIN = 3
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
