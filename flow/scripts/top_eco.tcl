@@ -351,7 +351,10 @@ report_corners "after the clock's setup"
 # holds every register of the tiles, which are clocked earlier than the
 # top's. A hold path from a data input port is therefore ECO_PORT_HOLD_MARGIN
 # ps worse in that netlist than here, and gets that much more margin.
-set data_ports [get_full_name [all_inputs -no_clocks]]
+set data_ports {}
+foreach port [all_inputs -no_clocks] {
+  lappend data_ports [get_full_name $port]
+}
 
 proc end_margin {end} {
   foreach path_pin [[$end path] pins] {
