@@ -64,17 +64,20 @@ tile-route:
 tile-final:
 	$(MAKE) -C flow tile-final CORES=$(CORES)
 
-# Top flow, with the tile's views from its latest database
+# Top flow, with the tile's views from its latest database. Its stages run
+# one after another (-j1), whatever make's job count: ORFS takes the steps of
+# a stage as separate goals of one call, and under -j2 it copied a step's
+# database before the step had written it.
 top-synth:
-	$(MAKE) -C flow/vru_top views synth NUM_CORES=$(CORES)
+	$(MAKE) -j1 -C flow/vru_top views synth NUM_CORES=$(CORES)
 
 top-place:
-	$(MAKE) -C flow/vru_top place report NUM_CORES=$(CORES)
+	$(MAKE) -j1 -C flow/vru_top place report NUM_CORES=$(CORES)
 
 # The top reads the tile's views, so it waits for them; under make -j2 the
 # tile's sign-off then runs beside the top's flow
 top-final: tile-handoff-views
-	$(MAKE) -C flow/vru_top views synth plan floorplan place report cts grt route eco final gds picture NUM_CORES=$(CORES)
+	$(MAKE) -j1 -C flow/vru_top views synth plan floorplan place report cts grt route eco final gds picture NUM_CORES=$(CORES)
 
 # Floorplan and scan targets
 check-floorplan-tile:
@@ -321,7 +324,7 @@ $(HANDOFF)/sdc/%.sdc: constraints/%.sdc
 TILE_HANDOFF_VIEWS = $(HANDOFF)/lef/vru_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/vru_tile_$(corner).lib)
 signoff-tile: tile-handoff-views
 tile-handoff-views: tile-final
-	$(MAKE) -C flow/vru_top views NUM_CORES=$(CORES)
+	$(MAKE) -j1 -C flow/vru_top views NUM_CORES=$(CORES)
 	$(MAKE) $(TILE_HANDOFF_VIEWS)
 
 # The top's committed views are held to these by its sign-off

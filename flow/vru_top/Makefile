@@ -235,11 +235,16 @@ gds: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.gds: $(STAMPS)/gds.sha
 	$(ORFS_TOP) do-gds
 
-# Picture of the latest layout stage of the top
-TOP_LAYOUT_ODB = $(firstword $(wildcard $(addprefix $(TOP_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)))
+# Picture of the latest layout stage of the top. The stage is looked up when
+# the picture is drawn: make reads a folder once, so a name that it looked up
+# before the flow wrote the stage would be empty.
+LAYOUT_STAGES = $(addprefix $(TOP_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)
+TOP_LAYOUT_ODB = $(firstword $(wildcard $(LAYOUT_STAGES)))
 picture: $(TOP_WORK)/vru_top_layout.png
 $(TOP_WORK)/vru_top_layout.png: $(TOP_LAYOUT_ODB) $(SCRIPTS)/top_picture.tcl
-	QT_QPA_PLATFORM=offscreen TOP_ODB=$(TOP_LAYOUT_ODB) TOP_LEFS="$(KIT_LEFS) $(VIEWS)/vru_tile.lef" \
+	layout=""; for stage in $(LAYOUT_STAGES); do test -f $$stage && { layout=$$stage; break; }; done; \
+	test -n "$$layout" || { echo "No layout stage of the top to draw"; exit 1; }; \
+	QT_QPA_PLATFORM=offscreen TOP_ODB=$$layout TOP_LEFS="$(KIT_LEFS) $(VIEWS)/vru_tile.lef" \
 	  TOP_PICTURE=$@ TOP_PICTURE_WIDTH=1200 \
 	  openroad -no_init -threads $(NUM_CORES) -gui -exit $(SCRIPTS)/top_picture.tcl 2>&1 | tee $(TOP_LOGS)/top_picture.log
 
