@@ -137,12 +137,12 @@ view-pins:
 	  --mode func=constraints/vru_top_func.sdc --mode shift=constraints/vru_top_shift.sdc \
 	  --report build/view-correlation/view --jobs 4 --pins
 
-view-correlation: view-pins
+view-correlation: view-pins flat-timing
 	$(PYTHON) checks/view_correlation.py --flat build/flat-timing --view build/view-correlation/view \
 	  $(addprefix --session ,$(SESSIONS)) --tolerance $(VIEW_TOLERANCE) --report build/view-correlation
 
 # Show that the comparison fails on a view that times one pin 20 ps too kindly
-view-correlation-fault:
+view-correlation-fault: view-pins flat-timing
 	rm -rf build/view-correlation-fault
 	mkdir -p build/view-correlation-fault/view/func_SS
 	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "u_tile_3" && $$2 == "node_a[7]" { $$4 = sprintf("%.4f", $$4 + 0.020) } { print }' \
@@ -157,7 +157,7 @@ view-correlation-fault:
 # scan pins in shift
 BUDGET_LATENCY = build/vru_tile/views/vru_tile_slow.lib.latency
 
-tile-budgets:
+tile-budgets: view-pins
 	for pair in SS:slow FF:fast; do \
 	  corner=$${pair%:*}; latency=build/vru_tile/views/vru_tile_$${pair#*:}.lib.latency; \
 	  $(PYTHON) checks/tile_budgets.py --sdc constraints/vru_tile_flow.sdc --latency $$latency \
@@ -169,7 +169,7 @@ tile-budgets:
 	done; exit $${status:-0}
 
 # Show that the comparison fails on a budget that the top cannot meet
-tile-budgets-fault:
+tile-budgets-fault: view-pins
 	mkdir -p build/tile-budgets-fault
 	sed 's/-max 100 $$node_inputs/-max 0 $$node_inputs/' constraints/vru_tile_flow.sdc > build/tile-budgets-fault/vru_tile_flow.sdc
 	! $(PYTHON) checks/tile_budgets.py --sdc build/tile-budgets-fault/vru_tile_flow.sdc --latency $(BUDGET_LATENCY) \
