@@ -372,6 +372,17 @@ result FIFO and the result register beside its pins. The top's floorplan script 
 register beside the tile pins that it drives. Channels between tiles are straight and at most 10 um
 wide.
 
+The layout does not keep the sequencer inside the west region, since the region is not fenced and
+the placer follows the data. On the placed top of top-route-3 (3_place.odb, counted by register
+name) the AXI registers and the four command entries lie in the west region, beside the cmd_* and
+AXI pins. The result FIFO lies mostly in the south strip under column 0 (481 of its 616 cells, up to
+x = 78.6 um and y = 23.8 um), between the res_* pins at the south end of the west edge and tile 15's
+node_sum pins, from which it is written. The pending entries lie half in the west region and half in
+that strip. The sequencer's unnamed logic follows them: the south strip under column 0 holds 1,500 of
+the top's other cells (165.5 um\ :sup:`2`), the west region 1,694 (142.8 um\ :sup:`2`). The hop
+registers of column 0 share that strip. A fenced south-west region sized from this placed area is
+not built: it would move the top's placement, and was left for after release 1.0.
+
 Elements enter on the north edge. Commands, results, AXI4-Lite, the clocks and the resets are on the
 west edge, and scan on the south edge. The frozen die is 561.168 x 153.6 um (86,195 um\ :sup:`2`),
 with a core inset of 1.08 um. It holds eight columns of 61.44 um tiles on a pitch of 68.688 um, so
@@ -401,9 +412,13 @@ routed. The top's flow therefore ends routing with an ECO stage on the routed da
 the parasitics and times both corners through the tile's views. It mends setup by swapping cells on
 the data path from LVT to SLVT, and in the clock tree only where the clock is the cause (a launch
 register clocked late against the tile it drives). It mends hold with buffers at the endpoints where
-their setup slack has room, and slew with a buffer at the driver of each long net. The new buffers
+their setup slack has room, and slew with a buffer on each slow net: at the driver where a tile's
+weak output is the cause, halfway to the farthest load where the top's wire is. The new buffers
 are placed beside the pins, every other cell held in place, and only the nets that they touch are
-routed again (runs/top-eco-2.rst).
+routed again (runs/top-eco-2.rst). A hold path from a data input port gets 4 ps more margin than
+the others, because the port budgets count from the mean clock arrival at the registers, and
+through the tile's views that mean holds the tiles' clock pins, while in the netlist of both levels
+it holds every register of the tiles, which are clocked earlier than the top's (runs/top-eco-3.rst).
 
 Power
 -----

@@ -58,9 +58,16 @@ tile T3 (61.44 um)    release, full     +27.9     0         +9.0      -         
 top R3 ECO2 round 1   extracted (flow)  +5.6      0         -0.9      -           0      -         top-eco-2
 top R3 ECO2 round 2   extracted (flow)  +5.6      0         +2.3      -           0      -         top-eco-2
 top R3 ECO2           sign-off, full    +5.7      0         +2.3      -           0      3,611     signoff-top-7
+top R3 ECO3 round 2   extracted (flow)  +0.4      0         +2.5      -           0      -         top-eco-3
+top R3 ECO3           extracted (flow)  +5.7      0         +2.5      -           0      -         top-eco-3
+top R3 ECO3           sign-off, full    +5.7      0         +2.5      -           0      3,622     signoff-top-8
+tile T3 clean build   sign-off, full    +27.9     0         +9.0      -           0      2,024     release-build-1
 ====================  ================  ========  ========  ========  ==========  =====  ========  ========================
 
 The bench and mutant runs are in function-1 to function-3, the lane count in lanes-1, the tile's
 view against the flat netlist in view-correlation-1, the bench on the final netlists in
 bench-final-1 and bench-final-2, and the project's checks on the ECO's database (flat timing, the
-view against it, the budgets, the bench and the scan shift) in eco-checks-1.
+view against it, the budgets, the bench and the scan shift) in eco-checks-1 and eco-checks-2. The
+row top R3 ECO3 round 2 is the flow's final report with the constraints written at the clock tree;
+the row after it reads them again after extraction (runs/top-eco-3.rst). signoff-top-9, in
+signoff-top-8's record, gave SIGNOFF PASS on the same database with the same figures.

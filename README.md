@@ -24,9 +24,9 @@ a review or a failing test. Line and branch coverage runs in CI from the freeze 
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Issue interval, 256 elements, final netlists of both levels | at most 24 cycles | 24 | eco-checks-1 | 017530e |
-| Latency, last element to result, final netlists | at most 40 cycles | 39 | eco-checks-1 | 017530e |
-| Latency of a length-0 command, final netlists | at most 40 cycles | 40 | eco-checks-1 | 017530e |
+| Issue interval, 256 elements, final netlists of both levels | at most 24 cycles | 24 | eco-checks-2 | e966ce6 |
+| Latency, last element to result, final netlists | at most 40 cycles | 39 | eco-checks-2 | e966ce6 |
+| Latency of a length-0 command, final netlists | at most 40 cycles | 40 | eco-checks-2 | e966ce6 |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 30 / 19, tile 30 / 19 (both survivors proved equivalent) | signoff-top-6, signoff-tile-4, function-3 | fc8cfcc |
 | RTL coverage, lines / branches | 90% / 90% | top 98.1% / 90.7%, tile 100% / 100% | function-top, signoff-tile-4 | fc8cfcc |
 | Tile setup / hold, extracted | met at SS / FF | +27.9 ps / +9.0 ps | signoff-tile-4 | fc8cfcc |
@@ -40,20 +40,20 @@ a review or a failing test. Line and branch coverage runs in CI from the freeze 
 | Tile scan chains | every flip-flop on a chain that shifts | 4 chains of 317 and 318, clean | make scan-shift-tile | b071bdb |
 | Control outputs after reset | known | known after both resets | make reset-x | efcc841 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks | signoff-tile-5 | cd35b0c |
-| Tile view against the flat netlist | no kinder than flat, within 5 ps | within 5 ps on all classes but three: lane sums' hold 7.8 ps at SS and setup 10.3 ps at FF, port-fed scan inputs 14.0 ps (open) | eco-checks-1 | 017530e |
-| Top setup / hold, extracted, through the tile's views | met at SS / FF | +5.7 ps at SS, +2.3 ps at FF | signoff-top-7 | 017530e |
-| Top ECO | mends the routed top | 208 buffers routed (0 router markers), 28 swaps | top-eco-2 | 017530e |
-| Top slew at SS | at most 320 ps | 394.9 ps at 1 pin (open) | signoff-top-7 | 017530e |
-| Top port skew | within 44.45 ps of the mean | 39.8 ps | signoff-top-7 | 017530e |
-| Top DRC and LVS | no marker beyond a stock block's | 0 (183 of 912 windows) and 0 | signoff-top-7 | 017530e |
-| Top router markers, ECO route included | none | 0 | top-eco-2 | 017530e |
-| Top static IR drop | 2% (share of 3%) | 1.44% (VDD) and 1.72% (VSS); the tile's 0.29% | signoff-top-7, signoff-tile-5 | 017530e |
-| Top die area | at most 86,196 um2 | 86,195.4 um2 | signoff-top-7 | 017530e |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: electrical (1 pin), 29 checks passed | signoff-top-7 | c7b32ff |
-| Top scan chains | every flip-flop on a chain that shifts | 9 chains, longest 3,156 flip-flops, shift clean | eco-checks-1 | 017530e |
-| Flat timing of both levels | met at SS / FF | setup +3.3 ps at SS; hold -0.3 ps at FF at 2 endpoints, a port-fed path (open) | eco-checks-1 | 017530e |
-| Tile budgets on the routed top | met | missed: node inputs up to 323 ps against 100 ps, sums required up to 58 ps after the tile's clock against 0 (open) | eco-checks-1 | 017530e |
-| Clock arrival, tiles against the top's registers | balanced | tiles 19 ps early on the routed top | top-eco-2 | 017530e |
+| Tile view against the flat netlist | no kinder than flat, within 5 ps | within 5 ps on all classes but three: lane sums' hold 7.8 ps at SS and setup 10.3 ps at FF, port-fed scan inputs 11.9 ps (open) | eco-checks-2 | e966ce6 |
+| Top setup / hold, extracted, through the tile's views | met at SS / FF | +5.7 ps at SS, +2.5 ps at FF | signoff-top-9 | e966ce6 |
+| Top ECO | mends the routed top | 353 buffers routed (0 router markers), 31 swaps | top-eco-3 | e966ce6 |
+| Top slew at SS | at most 320 ps | 273.4 ps at worst | signoff-top-9 | e966ce6 |
+| Top port skew | within 44.45 ps of the mean | 38.5 ps | signoff-top-9 | e966ce6 |
+| Top DRC and LVS | no marker beyond a stock block's | 0 (183 of 912 windows) and 0 | signoff-top-9 | e966ce6 |
+| Top router markers, ECO route included | none | 0 | top-eco-3 | e966ce6 |
+| Top static IR drop | 2% (share of 3%) | 1.45% (VDD) and 1.73% (VSS); the tile's 0.29% | signoff-top-9, signoff-tile-5 | e966ce6 |
+| Top die area | at most 86,196 um2 | 86,195.4 um2 | signoff-top-9 | e966ce6 |
+| Top sign-off | SIGNOFF PASS | TOPVERDICT | signoff-top-9 | a43971a |
+| Top scan chains | every flip-flop on a chain that shifts | 9 chains, longest 3,156 flip-flops, shift clean | eco-checks-2 | e966ce6 |
+| Flat timing of both levels | met at SS / FF | setup +3.4 ps at SS, hold +2.5 ps at FF, func and shift | eco-checks-2 | e966ce6 |
+| Tile budgets on the routed top | met | missed: node inputs up to 323 ps against 100 ps, sums required up to 109.6 ps at SS and 66.8 ps at FF after the tile's clock against 0 (open) | eco-checks-2 | e966ce6 |
+| Clock arrival, tiles against the top's registers | balanced | tiles 17.5 ps early on the routed top | eco-checks-2 | e966ce6 |
 | Channels between tiles | at most 10 um | 7.248 um between columns, 7.68 um between rows | top-place-2 | b12e8f2 |
 | M6 tracks kept free | one third | 33.3%, in full-width bands | top-place-2 | b12e8f2 |
 | Planned size at 16 lanes | about 396,000 cells (estimate) | corrected to 305,995 placed, 271,208 logic cells (doc/plan.rst) | signoff-tile-4, signoff-top-6 | 9d0a904 |
@@ -99,8 +99,6 @@ Open, with the items that sign-off measures in signoff/pending:
   rules' on M2 to M4. Calibrating them, and balancing the tiles again after global route, are the
   fixes.
 - The sequencer and the result FIFO spill out of the 11.664 um west region into the south strip.
-- The scan scripts of the two levels still repeat common steps; merging them changes inputs of both
-  flows and needs both levels rebuilt.
 - Release 1.0 is not made: it needs `make signoff` from a clean checkout (about five hours), with
   SIGNOFF PASS on both levels, which the open slew item prevents.
 - The top's DRC ran on the share of windows that sign-off samples.
