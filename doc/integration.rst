@@ -9,8 +9,10 @@ These notes give what you need beyond that to place, connect, clock and test the
 
 Each figure names the run that measured it, and the runs are recorded in runs/. Pin positions, bands
 and supplies were measured on the final database of the top and on the tile abstract that the run
-signoff-top-5 read. The outline, pins, bands and grid are frozen, and the tops of signoff-top-6 and
-signoff-top-7 keep them. The unit is not yet signed off as a whole (see `Open items`_).
+signoff-top-5 read. The outline, pins, bands and grid are frozen, and the tops of signoff-top-6 to
+signoff-top-9 keep them. Both levels have SIGNOFF PASS on the databases of the build cache
+(signoff-tile-5, signoff-top-9); the run of make signoff from a clean checkout that release 1.0
+needs has not finished yet (see `Open items`_).
 
 Outline and layers
 ------------------
@@ -425,9 +427,9 @@ the arrivals given in `Clocks`_.
 Open items
 ----------
 
-The tile has passed sign-off with the release bars. The top meets its timing in sign-off, but one
-slew is over the limit, so the unit as a whole is not signed off. These items are open, and the
-first stands in the pending list of sign-off.
+Both levels pass sign-off (signoff-tile-5 with the release bars, signoff-top-9), and the flat timing
+of both levels passes in func and shift at SS and FF (eco-checks-2). These items are open. None
+stands in the pending list of sign-off, which does not measure them.
 
 .. list-table::
    :header-rows: 1
@@ -436,19 +438,24 @@ first stands in the pending list of sign-off.
    * - Item
      - Figure
      - Run
-   * - One spine register input, u_spine.hop[7].b[30], exceeds the slew limit. Its net runs from
-       u_tile_10 through two of the top's buffers and 128 um of wire, and needs a repeater halfway.
-     - 394.9 ps against 320 ps at SS
-     - signoff-top-7
+   * - make signoff from a clean checkout, in one run, and release 1.0. The first attempt rebuilt
+       the tile exactly, with SIGNOFF PASS, and the top identically up to global route, and stopped
+       on a fault of the Makefile under make -j2, since mended.
+     - not finished
+     - release-build-1
    * - The tile's view times three classes of boundary path more than 5 ps more kindly than the flat
        netlist: the lane sums' hold at SS and setup at FF, and the scan inputs fed from the unit's
        ports.
-     - 8.0, 16.3 and 13.1 ps
-     - top-route-3, view-correlation-1
+     - 7.8, 10.3 and 11.9 ps
+     - eco-checks-2
    * - The top does not meet the tile's port budgets, which are to be set anew and the tile closed
        against them again.
-     - node inputs up to 322 ps against 100 ps
-     - top-route-3
+     - node inputs up to 323 ps against 100 ps
+     - eco-checks-2
+   * - The tiles are clocked earlier than the top's registers, and the clock estimates before
+       detailed routing do not foresee it exactly.
+     - 17.5 ps early at SS
+     - eco-checks-2
    * - The top's DRC ran on the share of windows that sign-off samples, and the other windows were
        not checked.
      - sampled windows only

@@ -87,3 +87,26 @@ The final report's tree report (6_top_clock_tree.rpt, arrivals at SS midway betw
 late) gives the top's 4,538 registers a mean of 571.5 ps and the tiles' registers, counted with the
 tile's own 183.1 ps, 554.0 ps: the tiles are clocked 17.5 ps early. The 16 tiles range from 514.1
 to 598.5 ps. reg_clk's registers lie at 579.5 ps.
+
+The same report at each stage of the top's flow (4_, 5_ and 6_top_clock_tree.rpt; the clock-tree
+stage's from the database that release-build-1 rebuilt with the same checksum, global route's from
+top-route-3, whose DEF release-build-1 reproduced), mean arrivals at SS in ps, and each group's
+offset from the top's registers:
+
+==========================  ============  ============  ============
+Group                       Clock tree    Global route  Final
+==========================  ============  ============  ============
+top's registers (4,538)     585.5         629.4         571.5
+tiles (16)                  590.2, +4.7   612.9, -16.5  554.0, -17.5
+sequencer (1,284)           584.6, -0.9   658.1, +28.7  590.3, +18.8
+element ports (1,040)       594.2, +8.7   629.4, 0.0    564.4, -7.1
+hop registers (2,112)       586.6, +1.1   617.9, -11.5  569.8, -1.7
+reg_clk (38)                590.8, +5.3   601.7, -27.7  579.5, +8.0
+==========================  ============  ============  ============
+
+Global route puts every group about 58 ps later than the final extraction, and foresees the tiles'
+offset to 1 ps, but not the sequencer's (10 ps too late), the hop registers' or reg_clk's. The
+clock-tree stage, which balances the groups on placement estimates, sees the tiles 4.7 ps late,
+where they end 17.5 ps early. The tiles would therefore be balanced best after global route; the
+groups whose offsets global route misses by 10 ps and more (the sequencer in the west region, the
+hop registers, reg_clk) need the estimate itself mended. Nothing was changed on this finding.

@@ -8,13 +8,15 @@ top (vru_top) that holds the spine, the sequencer and the AXI4-Lite registers.
 
 ![Routed top: sixteen tiles in two rows of eight, the west region at the left](runs/vru_top_routed.png)
 
-The tile (vru_tile) passes sign-off with the release bars (runs/signoff-tile-5.rst). The top
-(vru_top) was rebuilt against corrected timing views of the tile, and an ECO on its routed database
-now mends hold and slew on the data paths, with buffers placed beside their pins and only the
-touched nets routed again (runs/top-eco-2.rst). Its timing passes at every mode and corner, setup
-by 5.7 ps at SS and hold by 2.3 ps at FF, but one spine register input still exceeds the slew limit
-(394.9 ps against 320), so sign-off gives SIGNOFF OPEN and the unit is not signed off
-(runs/signoff-top-7.rst). That item stands in signoff/pending.
+Both levels pass sign-off. The tile (vru_tile) has SIGNOFF PASS with the release bars
+(runs/signoff-tile-5.rst). The top (vru_top) has SIGNOFF PASS, 31 checks, on the routed top with
+its ECO, which mends hold and slew on the data paths with buffers placed beside their pins and only
+the touched nets routed again: setup +5.7 ps at SS, hold +2.5 ps at FF, the worst slew 273.4 ps
+(runs/top-eco-3.rst, runs/signoff-top-8.rst). The flat timing of both levels passes in func and
+shift at SS and FF (runs/eco-checks-2.rst), and signoff/pending is empty. These results come from
+the build cache. Release 1.0 is not made: it needs `make signoff` from a clean checkout in one run,
+whose first attempt rebuilt the tile exactly and the top identically up to global route, and then
+stopped on a fault of the Makefile under make -j2, since mended (runs/release-build-1.rst).
 
 RTL freeze is declared. The RTL and the outline of both levels (doc/plan.rst, sections Floorplan and
 RTL freeze) are frozen from commit d475249 on, and a later RTL change needs a reason from a report,
@@ -49,7 +51,7 @@ a review or a failing test. Line and branch coverage runs in CI from the freeze 
 | Top router markers, ECO route included | none | 0 | top-eco-3 | e966ce6 |
 | Top static IR drop | 2% (share of 3%) | 1.45% (VDD) and 1.73% (VSS); the tile's 0.29% | signoff-top-9, signoff-tile-5 | e966ce6 |
 | Top die area | at most 86,196 um2 | 86,195.4 um2 | signoff-top-9 | e966ce6 |
-| Top sign-off | SIGNOFF PASS | TOPVERDICT | signoff-top-9 | a43971a |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | signoff-top-9 | a43971a |
 | Top scan chains | every flip-flop on a chain that shifts | 9 chains, longest 3,156 flip-flops, shift clean | eco-checks-2 | e966ce6 |
 | Flat timing of both levels | met at SS / FF | setup +3.4 ps at SS, hold +2.5 ps at FF, func and shift | eco-checks-2 | e966ce6 |
 | Tile budgets on the routed top | met | missed: node inputs up to 323 ps against 100 ps, sums required up to 109.6 ps at SS and 66.8 ps at FF after the tile's clock against 0 (open) | eco-checks-2 | e966ce6 |
@@ -75,32 +77,30 @@ reg_clk), the hand-off views committed in views/ and held by sign-off's rebuilt 
 the final netlists of both levels, the hand-off set with its read-back (make handoff), and the
 project's own checks, each seen to fail on its bad input.
 
-Open, with the items that sign-off measures in signoff/pending:
+Open. Sign-off measures none of these, and signoff/pending is empty:
 
-- One spine register input, u_spine.hop[7].b[30], exceeds the 320 ps slew limit (394.9 ps at SS,
-  signoff-top-7). Its net runs from u_tile_10 through two of the top's buffers and 128 um of wire,
-  and the ECO put its slew buffer at the driver rather than halfway. flow/scripts/top_eco_place.tcl
-  now places the buffer of a top cell's net halfway to its farthest load; that form has not been
-  routed or signed off yet.
-- The flat timing misses hold at FF by 0.3 ps at two endpoints, on the port rst_n into the result
-  FIFO's valid register (eco-checks-1). The flat run counts the port's budget from the mean clock
-  arrival at every register of the unit, the tiles' included; sign-off, through the views, counts
-  from the top's registers and finds +3.1 ps there.
-- The tile's view stays within 5 ps of the flat netlist on every class of boundary path but three
-  (runs/view-correlation-1.rst, top-route-3).
+- Release 1.0: `make signoff` from a clean checkout, in one run, then `signoff run --release` on
+  both levels and doc/release.rst. The first attempt (release-build-1) is recorded; the run takes
+  about six hours.
+- The tile's view stays within 5 ps of the flat netlist on every class of boundary path but three:
+  the lane sums' hold at SS (7.8 ps) and setup at FF (10.3 ps, with 583 ps of slack), and the scan
+  inputs fed from the unit's ports (11.9 ps), whose port budgets count from different registers in
+  the two runs (eco-checks-2). `make view-correlation` fails on them.
 - The top does not meet the tile's port budgets (make tile-budgets). The node inputs arrive about
-  250 to 320 ps after the tile's clock against a budget of 100 ps, and the tile's first node stage
+  240 to 323 ps after the tile's clock against a budget of 100 ps, and the tile's first node stage
   takes about 600 ps of the 862 that remain, so raising the budget would fail the tile. The hop
   registers' placement and clock-to-output, the hold buffers that the tile's hold window asks for,
   and the head of the tile's first stage are the causes to work on.
-- The clock estimates before detailed routing shift the tiles against the top's registers: on the
-  ECO's database the tiles' registers are clocked 19 ps before the top's on average at SS
-  (6_top_clock_tree.rpt of top-eco-2). The platform's layer resistances lie above the extraction
-  rules' on M2 to M4. Calibrating them, and balancing the tiles again after global route, are the
-  fixes.
-- The sequencer and the result FIFO spill out of the 11.664 um west region into the south strip.
-- Release 1.0 is not made: it needs `make signoff` from a clean checkout (about five hours), with
-  SIGNOFF PASS on both levels, which the open slew item prevents.
+- The tiles' registers are clocked 17.5 ps before the top's on average at SS (eco-checks-2). Global
+  route foresees that offset but the clock-tree stage, which balances the tiles, does not; the
+  platform's layer resistances lie above the extraction rules' on M2 to M4. Calibrating them, and
+  balancing the tiles again after global route, are the fixes.
+- The sequencer's result FIFO and pending entries lie largely in the south strip under column 0,
+  outside the 11.664 um west region, which is not fenced (doc/plan.rst, Floorplan). A fenced
+  south-west region was not built.
+- The ECO's hold buffers at the command entries (171 of 222) serve the port margin of paths from
+  cmd_*; the ECO reads its constraints before extraction, so its reference register for the port
+  budgets rests on estimated wires.
 - The top's DRC ran on the share of windows that sign-off samples.
 
 ## Running it
@@ -126,7 +126,7 @@ levels.
 | `make bench-final` | the top bench on the final netlists of both levels |
 | `make handoff`, `make handoff-readback` | the hand-off set of both levels in build/handoff, and its read-back |
 | `make formal` | the proofs that the two surviving control mutants are equivalent |
-| `make signoff-tile`, `make signoff` | the tile, or both levels, rebuilt to GDS and signed off, then `make checks` (hours) |
+| `make signoff-tile`, `make -j2 -k signoff` | the tile, or both levels, rebuilt to GDS and signed off, then `make checks` (about six hours; -j2 runs the tile's sign-off beside the top's flow, -k runs every check past a listed miss) |
 
 Every stage reruns when the content of its inputs changes. Build outputs go to build/, which may be
 a link to a cache folder.
