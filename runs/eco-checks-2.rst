@@ -110,3 +110,14 @@ clock-tree stage, which balances the groups on placement estimates, sees the til
 where they end 17.5 ps early. The tiles would therefore be balanced best after global route; the
 groups whose offsets global route misses by 10 ps and more (the sequencer in the west region, the
 hop registers, reg_clk) need the estimate itself mended. Nothing was changed on this finding.
+
+Hand-off set
+------------
+
+``make -j4 handoff`` copied the top's GDS, netlist and SPEF of signoff-top-9 into the set (the
+other 16 files were unchanged) and wrote its manifest at commit d41f564, work tree clean. The
+top's GDS is 60,373,076 bytes (sha256 4968a3be...), its netlist 67383971..., its SPEF 1a4d31d0...
+at each corner; the top's Liberty files equal the committed ones in views/ (bcb107d3... at SS).
+``make handoff-readback`` then read the set back: 16 sessions passed in 60 s, among them the top
+linked with the tile's netlist and with its Liberty view at each corner, every SPEF annotating its
+netlist, and each LEF read into OpenROAD with its netlist.
