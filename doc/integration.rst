@@ -230,14 +230,14 @@ The 3% static IR-drop limit is shared between the levels, because their drops ad
 Level      Share    VDD                VSS                Run
 =========  =======  =================  =================  ===================================
 Tile       1%       0.236% (1.65 mV)   0.294% (2.06 mV)   signoff-tile-3
-Top        2%       1.443% (10.1 mV)   1.545% (10.8 mV)   signoff-top-5
-Both       3%       1.68%              1.84%              make check-layout-top, on the reports
-                                                          of signoff-tile-3 and signoff-top-5
+Top        2%       1.452% (10.2 mV)   1.726% (12.1 mV)   signoff-top-9
+Both       3%       1.69%              2.02%              make check-layout-top, on the reports
+                                                          of signoff-tile-5 and signoff-top-8
 =========  =======  =================  =================  ===================================
 
-The top's worst VDD drop is at the clock buffer clkbuf_leaf_8_clk (352.944, 148.23 um) and its worst
-VSS drop inside u_tile_13 (111.051, 45.936 um). In the testbench's workload run the unit draws
-75.5 mW, 65.0 mW of it in the tiles (signoff-top-5).
+The top's worst VDD drop is at the clock buffer delaybuf_47_clk (146.718, 78.57 um) and its worst
+VSS drop at delaybuf_45_clk (146.88, 16.74 um). In the testbench's workload run the unit draws
+76.0 mW at TT, 65.0 mW of it in the tiles (signoff-top-9).
 
 Clocks
 ------
@@ -257,8 +257,8 @@ between the domains with these arrivals.
 ================================  ==========  ==========  ==========  =============
 Mean arrival at the registers     SS (ps)     TT (ps)     FF (ps)     Run
 ================================  ==========  ==========  ==========  =============
-clk                               561.8       443.0       376.9       signoff-top-5
-reg_clk                           567.1       422.5       336.7       signoff-top-5
+clk                               572.8       453.1       386.5       signoff-top-9
+reg_clk                           579.5       429.4       339.6       signoff-top-9
 ================================  ==========  ==========  ==========  =============
 
 The figures are those of func mode, and shift mode gives the same. The sign-off report names them
@@ -267,11 +267,11 @@ clock_arrival_CLOCK_MODE_CORNER_ns, and clock_latency_ns is the largest of them.
 =====================================================  ==========================  =============
 Figure                                                 Value                       Run
 =====================================================  ==========================  =============
-Port registers of clk, furthest from the mean          40.7 ps at FF (at most      signoff-top-5
+Port registers of clk, furthest from the mean          38.5 ps at FF (at most      signoff-top-9
                                                        44.45 ps)
-Port registers of reg_clk, furthest from the mean      3.0 ps at SS                signoff-top-5
-Skew over all registers                                187.3 ps                    signoff-top-5
-Slew at the clock pins                                 44.8 ps at TT (at most 60)  signoff-top-5
+Port registers of reg_clk, furthest from the mean      1.2 ps at SS                signoff-top-9
+Skew over all registers                                196.0 ps                    signoff-top-9
+Slew at the clock pins                                 40.0 ps at TT (at most 60)  signoff-top-9
 =====================================================  ==========================  =============
 
 Resets

@@ -44,4 +44,19 @@ the same command again at 03:41. Every stage up to the top's clock tree was kept
 stamp; the tile's sign-off, which make always runs, passed again. The top's global-route database
 of this build writes the same DEF as top-route-3's, line for line but for the date, and its
 report gives the same figures (setup -21.3 ps, hold +1.9 ps). Its detailed route (12 threads, as
-pinned) started at 04:15.
+pinned) took 84.5 minutes and went through the same numbers of violations as top-route-3's, pass
+by pass:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 7572.
+    [INFO DRT-0199]   Number of violations = 1515.
+    [INFO DRT-0199]   Number of violations = 913.
+    [INFO DRT-0199]   Number of violations = 70.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The routed database with fill cells (5_3_fillcell.odb) writes the same DEF as top-route-3's, line
+for line but for the date. The ECO stage started at 05:32.
