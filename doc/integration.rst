@@ -438,9 +438,10 @@ stands in the pending list of sign-off, which does not measure them.
    * - Item
      - Figure
      - Run
-   * - make signoff from a clean checkout, in one run, and release 1.0. The first attempt rebuilt
-       the tile exactly, with SIGNOFF PASS, and the top identically up to global route, and stopped
-       on a fault of the Makefile under make -j2, since mended.
+   * - make signoff from a clean checkout, in one run, and release 1.0. The first attempt stopped
+       on a fault of the Makefile under make -j2, since mended; run again, it rebuilt both levels to
+       the databases that sign-off passed, the tile's sign-off passing again, and was ended in the
+       top's sign-off.
      - not finished
      - release-build-1
    * - The tile's view times three classes of boundary path more than 5 ps more kindly than the flat

@@ -59,4 +59,19 @@ by pass:
     [INFO DRT-0199]   Number of violations = 0.
 
 The routed database with fill cells (5_3_fillcell.odb) writes the same DEF as top-route-3's, line
-for line but for the date. The ECO stage started at 05:32.
+for line but for the date.
+
+The ECO stage (05:32 to 06:22) chose the same changes as top-eco-3 in both rounds (its lists
+5_4_eco_changes.tcl and 5_6_eco_changes.tcl are the same files), and its router went through the
+same violations, 4,108, 551, 476, 1 and 0, in 44 minutes on 14 threads. The final report, now
+with the constraints read again after extraction, gave:
+
+    Worst setup slack 5.7 ps, worst hold slack 2.5 ps
+
+The final DEF is top-eco-3's, line for line but for the date, and the top's LEF and Liberty views
+that make's hand-off rules wrote from it equal the ones committed in views/. The build therefore
+made from the clean checkout the same databases that signoff-tile-5 and signoff-top-9 signed off.
+
+The top's sign-off of this build started at 06:29. The session's stop ended it before its verdict,
+and with it the project's checks that make signoff runs last; the build folder keeps every stage
+up to there.

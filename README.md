@@ -14,9 +14,10 @@ its ECO, which mends hold and slew on the data paths with buffers placed beside 
 the touched nets routed again: setup +5.7 ps at SS, hold +2.5 ps at FF, the worst slew 273.4 ps
 (runs/top-eco-3.rst, runs/signoff-top-8.rst). The flat timing of both levels passes in func and
 shift at SS and FF (runs/eco-checks-2.rst), and signoff/pending is empty. These results come from
-the build cache. Release 1.0 is not made: it needs `make signoff` from a clean checkout in one run,
-whose first attempt rebuilt the tile exactly and the top identically up to global route, and then
-stopped on a fault of the Makefile under make -j2, since mended (runs/release-build-1.rst).
+the build cache. Release 1.0 is not made: it needs `make signoff` from a clean checkout in one run.
+The first such build stopped on a fault of the Makefile under make -j2, since mended, and, run again
+in the same checkout, rebuilt both levels to the same databases that sign-off passed, but the
+session's stop ended it in the top's sign-off (runs/release-build-1.rst).
 
 RTL freeze is declared. The RTL and the outline of both levels (doc/plan.rst, sections Floorplan and
 RTL freeze) are frozen from commit d475249 on, and a later RTL change needs a reason from a report,
@@ -80,8 +81,8 @@ project's own checks, each seen to fail on its bad input.
 Open. Sign-off measures none of these, and signoff/pending is empty:
 
 - Release 1.0: `make signoff` from a clean checkout, in one run, then `signoff run --release` on
-  both levels and doc/release.rst. The first attempt (release-build-1) is recorded; the run takes
-  about six hours.
+  both levels and doc/release.rst. The first attempt (release-build-1) rebuilt both levels exactly
+  and was ended in the top's sign-off; a whole run takes about six hours.
 - The tile's view stays within 5 ps of the flat netlist on every class of boundary path but three:
   the lane sums' hold at SS (7.8 ps) and setup at FF (10.3 ps, with 583 ps of slack), and the scan
   inputs fed from the unit's ports (11.9 ps), whose port budgets count from different registers in
