@@ -108,12 +108,15 @@ early-top:
 early-top-placed:
 	$(SIGNOFF) run signoff/vru_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/early-top-placed -j $(CORES)
 
-# Full sign-off of both levels
+# Full sign-off of both levels. SIGNOFF_FLAGS=--release applies the release
+# bars, under which nothing may stand on the pending list.
+SIGNOFF_FLAGS ?=
+
 signoff-tile: tile-final
-	$(SIGNOFF) run signoff/vru_tile.toml -j $(CORES)
+	$(SIGNOFF) run signoff/vru_tile.toml -j $(CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: top-final
-	$(SIGNOFF) run signoff/vru_top.toml -j $(CORES)
+	$(SIGNOFF) run signoff/vru_top.toml -j $(CORES) $(SIGNOFF_FLAGS)
 
 signoff: signoff-tile signoff-top
 	$(MAKE) checks

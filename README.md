@@ -127,7 +127,7 @@ levels.
 | `make bench-final` | the top bench on the final netlists of both levels |
 | `make handoff`, `make handoff-readback` | the hand-off set of both levels in build/handoff, and its read-back |
 | `make formal` | the proofs that the two surviving control mutants are equivalent |
-| `make signoff-tile`, `make -j2 -k signoff` | the tile, or both levels, rebuilt to GDS and signed off, then `make checks` (about six hours; -j2 runs the tile's sign-off beside the top's flow, -k runs every check past a listed miss) |
+| `make signoff-tile`, `make -j2 -k signoff` | the tile, or both levels, rebuilt to GDS and signed off, then `make checks` (about six hours; -j2 runs the tile's sign-off beside the top's flow, -k runs every check past a listed miss; `SIGNOFF_FLAGS=--release` signs both levels off under the release bars) |
 
 Every stage reruns when the content of its inputs changes. Build outputs go to build/, which may be
 a link to a cache folder.
