@@ -10,9 +10,9 @@ These notes give what you need beyond that to place, connect, clock and test the
 Each figure names the run that measured it, and the runs are recorded in runs/. Pin positions, bands
 and supplies were measured on the final database of the top and on the tile abstract that the run
 signoff-top-5 read. The outline, pins, bands and grid are frozen, and the tops of signoff-top-6 to
-signoff-top-9 keep them. Both levels have SIGNOFF PASS on the databases of the build cache
-(signoff-tile-5, signoff-top-9); the run of make signoff from a clean checkout that release 1.0
-needs has not finished yet (see `Open items`_).
+signoff-top-9 keep them. Release 1.0 (commit 7cbd085, doc/release.rst) rebuilt both levels from a
+clean checkout to the same databases and gave SIGNOFF PASS with the release bars on both
+(release-build-3).
 
 Outline and layers
 ------------------
@@ -427,9 +427,10 @@ the arrivals given in `Clocks`_.
 Open items
 ----------
 
-Both levels pass sign-off (signoff-tile-5 with the release bars, signoff-top-9), and the flat timing
-of both levels passes in func and shift at SS and FF (eco-checks-2). These items are open. None
-stands in the pending list of sign-off, which does not measure them.
+Both levels pass sign-off with the release bars in the clean build of release 1.0, and the flat
+timing of both levels passes in func and shift at SS and FF on the same databases
+(release-build-3). These items are open. None stands in the pending list of sign-off, which does
+not measure them.
 
 .. list-table::
    :header-rows: 1
@@ -438,25 +439,23 @@ stands in the pending list of sign-off, which does not measure them.
    * - Item
      - Figure
      - Run
-   * - make signoff from a clean checkout, in one run, and release 1.0. The first attempt stopped
-       on a fault of the Makefile under make -j2, since mended; run again, it rebuilt both levels to
-       the databases that sign-off passed, the tile's sign-off passing again, and was ended in the
-       top's sign-off.
-     - not finished
-     - release-build-1
    * - The tile's view times three classes of boundary path more than 5 ps more kindly than the flat
        netlist: the lane sums' hold at SS and setup at FF, and the scan inputs fed from the unit's
        ports.
      - 7.8, 10.3 and 11.9 ps
-     - eco-checks-2
+     - release-build-3
    * - The top does not meet the tile's port budgets, which are to be set anew and the tile closed
        against them again.
      - node inputs up to 323 ps against 100 ps
-     - eco-checks-2
+     - release-build-3
    * - The tiles are clocked earlier than the top's registers, and the clock estimates before
        detailed routing do not foresee it exactly.
      - 17.5 ps early at SS
      - eco-checks-2
+   * - The sequencer and the result FIFO lie partly in the south strip under column 0, outside the
+       west region, which is not fenced.
+     - not fenced
+     - top-place-2
    * - The top's DRC ran on the share of windows that sign-off samples, and the other windows were
        not checked.
      - sampled windows only

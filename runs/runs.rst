@@ -62,6 +62,9 @@ top R3 ECO3 round 2   extracted (flow)  +0.4      0         +2.5      -         
 top R3 ECO3           extracted (flow)  +5.7      0         +2.5      -           0      -         top-eco-3
 top R3 ECO3           sign-off, full    +5.7      0         +2.5      -           0      3,622     signoff-top-8
 tile T3 clean build   sign-off, full    +27.9     0         +9.0      -           0      2,024     release-build-1
+tile T3 clean build   release, full     +27.9     0         +9.0      -           0      2,024     release-build-2
+tile T3 release 1.0   release, full     +27.9     0         +9.0      -           0      2,024     release-build-3
+top R3 release 1.0    release, full     +5.7      0         +2.5      -           0      3,622     release-build-3
 ====================  ================  ========  ========  ========  ==========  =====  ========  ========================
 
 The bench and mutant runs are in function-1 to function-3, the lane count in lanes-1, the tile's
@@ -70,4 +73,6 @@ bench-final-1 and bench-final-2, and the project's checks on the ECO's database 
 view against it, the budgets, the bench and the scan shift) in eco-checks-1 and eco-checks-2. The
 row top R3 ECO3 round 2 is the flow's final report with the constraints written at the clock tree;
 the row after it reads them again after extraction (runs/top-eco-3.rst). signoff-top-9, in
-signoff-top-8's record, gave SIGNOFF PASS on the same database with the same figures.
+signoff-top-8's record, gave SIGNOFF PASS on the same database with the same figures. The rows
+release 1.0 come from the clean build of release 1.0 (commit 7cbd085), with the release bars at
+both levels, and the clock estimates before detailed routing are examined in clock-diagnosis-1.

@@ -8,16 +8,15 @@ top (vru_top) that holds the spine, the sequencer and the AXI4-Lite registers.
 
 ![Routed top: sixteen tiles in two rows of eight, the west region at the left](runs/vru_top_routed.png)
 
-Both levels pass sign-off. The tile (vru_tile) has SIGNOFF PASS with the release bars
-(runs/signoff-tile-5.rst). The top (vru_top) has SIGNOFF PASS, 31 checks, on the routed top with
-its ECO, which mends hold and slew on the data paths with buffers placed beside their pins and only
-the touched nets routed again: setup +5.7 ps at SS, hold +2.5 ps at FF, the worst slew 273.4 ps
-(runs/top-eco-3.rst, runs/signoff-top-8.rst). The flat timing of both levels passes in func and
-shift at SS and FF (runs/eco-checks-2.rst), and signoff/pending is empty. These results come from
-the build cache. Release 1.0 is not made: it needs `make signoff` from a clean checkout in one run.
-The first such build stopped on a fault of the Makefile under make -j2, since mended, and, run again
-in the same checkout, rebuilt both levels to the same databases that sign-off passed, but the
-session's stop ended it in the top's sign-off (runs/release-build-1.rst).
+Release 1.0 is commit 7cbd085. From a clean checkout of it, `make -j2 -k signoff CORES=8
+SIGNOFF_FLAGS=--release` rebuilt both levels from RTL to GDS in 106 minutes and gave SIGNOFF PASS
+with the release bars on the tile (vru_tile, 29 checks) and on the top (vru_top, 31 checks), die
+area goals included (runs/release-build-3.rst). The top's ECO mends hold and slew on the data paths
+with buffers placed beside their pins and only the touched nets routed again. Setup is +5.7 ps at
+SS, hold +2.5 ps at FF and the worst slew 273.4 ps. The flat timing of both levels passes in func
+and shift at SS and FF on the same databases, and signoff/pending is empty. The hand-off set,
+its checksums and the open items are in doc/release.rst. The open items, which sign-off does not
+measure, are listed under Status below.
 
 RTL freeze is declared. The RTL and the outline of both levels (doc/plan.rst, sections Floorplan and
 RTL freeze) are frozen from commit d475249 on, and a later RTL change needs a reason from a report,
@@ -27,37 +26,37 @@ a review or a failing test. Line and branch coverage runs in CI from the freeze 
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Issue interval, 256 elements, final netlists of both levels | at most 24 cycles | 24 | eco-checks-2 | e966ce6 |
-| Latency, last element to result, final netlists | at most 40 cycles | 39 | eco-checks-2 | e966ce6 |
-| Latency of a length-0 command, final netlists | at most 40 cycles | 40 | eco-checks-2 | e966ce6 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 30 / 19, tile 30 / 19 (both survivors proved equivalent) | signoff-top-6, signoff-tile-4, function-3 | fc8cfcc |
-| RTL coverage, lines / branches | 90% / 90% | top 98.1% / 90.7%, tile 100% / 100% | function-top, signoff-tile-4 | fc8cfcc |
-| Tile setup / hold, extracted | met at SS / FF | +27.9 ps / +9.0 ps | signoff-tile-4 | fc8cfcc |
-| Adder stage balance, routed tile | within 133 ps | 22.1 ps lane, 38.3 ps node | tile-route-2 | d475249 |
-| Adder flip-flop fan-out | at most 24 sinks | 9 | tile-route-2 | d475249 |
-| SLVT share, routed tile | at most 25% of cells | 0.58% | tile-route-2 | d475249 |
-| Tile utilization, routed | 58% | 58.3% | signoff-tile-4 | fc8cfcc |
-| Tile die area | at most 3,775 um2 | 3,774.9 um2 | signoff-tile-4 | fc8cfcc |
-| Tile static IR drop | 1% (share of 3%) | 0.29% | signoff-tile-4 | fc8cfcc |
-| Tile DRC and LVS | no marker beyond a stock block's | 0 (36 of 49 windows) and 0 | signoff-tile-4 | fc8cfcc |
-| Tile scan chains | every flip-flop on a chain that shifts | 4 chains of 317 and 318, clean | make scan-shift-tile | b071bdb |
-| Control outputs after reset | known | known after both resets | make reset-x | efcc841 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks | signoff-tile-5 | cd35b0c |
-| Tile view against the flat netlist | no kinder than flat, within 5 ps | within 5 ps on all classes but three: lane sums' hold 7.8 ps at SS and setup 10.3 ps at FF, port-fed scan inputs 11.9 ps (open) | eco-checks-2 | e966ce6 |
-| Top setup / hold, extracted, through the tile's views | met at SS / FF | +5.7 ps at SS, +2.5 ps at FF | signoff-top-9 | e966ce6 |
-| Top ECO | mends the routed top | 353 buffers routed (0 router markers), 31 swaps | top-eco-3 | e966ce6 |
-| Top slew at SS | at most 320 ps | 273.4 ps at worst | signoff-top-9 | e966ce6 |
-| Top port skew | within 44.45 ps of the mean | 38.5 ps | signoff-top-9 | e966ce6 |
-| Top DRC and LVS | no marker beyond a stock block's | 0 (183 of 912 windows) and 0 | signoff-top-9 | e966ce6 |
-| Top router markers, ECO route included | none | 0 | top-eco-3 | e966ce6 |
-| Top static IR drop | 2% (share of 3%) | 1.45% (VDD) and 1.73% (VSS); the tile's 0.29% | signoff-top-9, signoff-tile-5 | e966ce6 |
-| Top die area | at most 86,196 um2 | 86,195.4 um2 | signoff-top-9 | e966ce6 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | signoff-top-9 | a43971a |
-| Top scan chains | every flip-flop on a chain that shifts | 9 chains, longest 3,156 flip-flops, shift clean | eco-checks-2 | e966ce6 |
-| Flat timing of both levels | met at SS / FF | setup +3.4 ps at SS, hold +2.5 ps at FF, func and shift | eco-checks-2 | e966ce6 |
-| Tile budgets on the routed top | met | missed: node inputs up to 323 ps against 100 ps, sums required up to 109.6 ps at SS and 66.8 ps at FF after the tile's clock against 0 (open) | eco-checks-2 | e966ce6 |
+| Issue interval, 256 elements, final netlists of both levels | at most 24 cycles | 24 | release-build-3 | 7cbd085 |
+| Latency, last element to result, final netlists | at most 40 cycles | 39 | release-build-3 | 7cbd085 |
+| Latency of a length-0 command, final netlists | at most 40 cycles | 40 | release-build-3 | 7cbd085 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 30 / 19, tile 30 / 19 with its own bench (both survivors proved equivalent); tile 30 / 16 under the release bars, where only the top bench counts | release-build-3, function-3 | 7cbd085 |
+| RTL coverage, lines / branches | 90% / 90% | top 98.1% / 90.7%, tile 100% / 100% | release-build-3 | 7cbd085 |
+| Tile setup / hold, extracted | met at SS / FF | +27.9 ps / +9.0 ps | release-build-3 | 7cbd085 |
+| Adder stage balance, routed tile | within 133 ps | 22.1 ps lane, 38.3 ps node | release-build-3 | 7cbd085 |
+| Adder flip-flop fan-out | at most 24 sinks | 9 | release-build-3 | 7cbd085 |
+| SLVT share, routed tile | at most 25% of cells | 0.58% | release-build-3 | 7cbd085 |
+| Tile utilization, routed | 58% | 58.3% | release-build-3 | 7cbd085 |
+| Tile die area | at most 3,775 um2 | 3,774.9 um2 | release-build-3 | 7cbd085 |
+| Tile static IR drop | 1% (share of 3%) | 0.29% | release-build-3 | 7cbd085 |
+| Tile DRC and LVS | no marker beyond a stock block's | 0 (36 of 49 windows) and 0 | release-build-3 | 7cbd085 |
+| Tile scan chains | every flip-flop on a chain that shifts | 4 chains of 317 and 318, clean | release-build-3 | 7cbd085 |
+| Control outputs after reset | known | known after both resets | release-build-3 | 7cbd085 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks | release-build-3 | 7cbd085 |
+| Tile view against the flat netlist | no kinder than flat, within 5 ps | within 5 ps on all classes but three: lane sums' hold 7.8 ps at SS and setup 10.3 ps at FF, port-fed scan inputs 11.9 ps (open) | release-build-3 | 7cbd085 |
+| Top setup / hold, extracted, through the tile's views | met at SS / FF | +5.7 ps at SS, +2.5 ps at FF | release-build-3 | 7cbd085 |
+| Top ECO | mends the routed top | 353 buffers routed (0 router markers), 31 swaps | release-build-3, top-eco-3 | 7cbd085 |
+| Top slew at SS | at most 320 ps | 273.4 ps at worst | release-build-3 | 7cbd085 |
+| Top port skew | within 44.45 ps of the mean | 38.5 ps | release-build-3 | 7cbd085 |
+| Top DRC and LVS | no marker beyond a stock block's | 0 (183 of 912 windows) and 0 | release-build-3 | 7cbd085 |
+| Top router markers, ECO route included | none | 0 | release-build-3 | 7cbd085 |
+| Top static IR drop | 2% (share of 3%) | 1.45% (VDD) and 1.73% (VSS); the tile's 0.29% | release-build-3 | 7cbd085 |
+| Top die area | at most 86,196 um2 | 86,195.4 um2 | release-build-3 | 7cbd085 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | release-build-3 | 7cbd085 |
+| Top scan chains | every flip-flop on a chain that shifts | 9 chains, longest 3,156 flip-flops, shift clean | release-build-3 | 7cbd085 |
+| Flat timing of both levels | met at SS / FF | setup +3.4 ps at SS, hold +2.5 ps at FF, func and shift | release-build-3 | 7cbd085 |
+| Tile budgets on the routed top | met | missed: node inputs up to 323 ps against 100 ps, sums required up to 109.6 ps at SS and 66.8 ps at FF after the tile's clock against 0 (open) | release-build-3 | 7cbd085 |
 | Clock arrival, tiles against the top's registers | balanced | tiles 17.5 ps early on the routed top | eco-checks-2 | e966ce6 |
-| Channels between tiles | at most 10 um | 7.248 um between columns, 7.68 um between rows | top-place-2 | b12e8f2 |
+| Channels between tiles | at most 10 um | 7.25 um between columns, 7.68 um between rows | release-build-3 | 7cbd085 |
 | M6 tracks kept free | one third | 33.3%, in full-width bands | top-place-2 | b12e8f2 |
 | Planned size at 16 lanes | about 396,000 cells (estimate) | corrected to 305,995 placed, 271,208 logic cells (doc/plan.rst) | signoff-tile-4, signoff-top-6 | 9d0a904 |
 
@@ -75,27 +74,28 @@ the ECO stage on the routed top (hold and slew buffers routed into the untouched
 swaps, clock swaps only where the clock is the cause), the timing views of both levels (derated
 checks over slew, the latest and earliest clock-to-output, the top's ports related to clk or
 reg_clk), the hand-off views committed in views/ and held by sign-off's rebuilt check, the bench on
-the final netlists of both levels, the hand-off set with its read-back (make handoff), and the
-project's own checks, each seen to fail on its bad input.
+the final netlists of both levels, the hand-off set with its read-back (make handoff), the
+project's own checks, each seen to fail on its bad input, and release 1.0 (doc/release.rst), whose
+clean build gave SIGNOFF PASS with the release bars on both levels in one run.
 
 Open. Sign-off measures none of these, and signoff/pending is empty:
 
-- Release 1.0: `make signoff` from a clean checkout, in one run, then `signoff run --release` on
-  both levels and doc/release.rst. The first attempt (release-build-1) rebuilt both levels exactly
-  and was ended in the top's sign-off; a whole run takes about six hours.
 - The tile's view stays within 5 ps of the flat netlist on every class of boundary path but three:
   the lane sums' hold at SS (7.8 ps) and setup at FF (10.3 ps, with 583 ps of slack), and the scan
   inputs fed from the unit's ports (11.9 ps), whose port budgets count from different registers in
-  the two runs (eco-checks-2). `make view-correlation` fails on them.
+  the two runs (release-build-3). `make view-correlation` fails on them.
 - The top does not meet the tile's port budgets (make tile-budgets). The node inputs arrive about
   240 to 323 ps after the tile's clock against a budget of 100 ps, and the tile's first node stage
   takes about 600 ps of the 862 that remain, so raising the budget would fail the tile. The hop
   registers' placement and clock-to-output, the hold buffers that the tile's hold window asks for,
   and the head of the tile's first stage are the causes to work on.
 - The tiles' registers are clocked 17.5 ps before the top's on average at SS (eco-checks-2). Global
-  route foresees that offset but the clock-tree stage, which balances the tiles, does not; the
-  platform's layer resistances lie above the extraction rules' on M2 to M4. Calibrating them, and
-  balancing the tiles again after global route, are the fixes.
+  route foresees that offset but the clock-tree stage, which balances the tiles, does not. The
+  platform's layer resistances lie 13 to 55% above the extraction rules' on M2 to M4, the clock
+  nets' capacitance 26% below, and the tree builder itself spreads the tiles' clock pins over
+  72 ps (runs/clock-diagnosis-1.rst). Calibrating the layer resistances, and balancing the tiles
+  again after global route, are the fixes. A prototype of the balance narrowed the tiles' spread
+  from 72.2 to 44.9 ps at the clock tree, with setup and hold unchanged.
 - The sequencer's result FIFO and pending entries lie largely in the south strip under column 0,
   outside the 11.664 um west region, which is not fenced (doc/plan.rst, Floorplan). A fenced
   south-west region was not built.
@@ -127,7 +127,7 @@ levels.
 | `make bench-final` | the top bench on the final netlists of both levels |
 | `make handoff`, `make handoff-readback` | the hand-off set of both levels in build/handoff, and its read-back |
 | `make formal` | the proofs that the two surviving control mutants are equivalent |
-| `make signoff-tile`, `make -j2 -k signoff` | the tile, or both levels, rebuilt to GDS and signed off, then `make checks` (about six hours; -j2 runs the tile's sign-off beside the top's flow, -k runs every check past a listed miss; `SIGNOFF_FLAGS=--release` signs both levels off under the release bars) |
+| `make signoff-tile`, `make -j2 -k signoff` | the tile, or both levels, rebuilt to GDS and signed off, then `make checks` (106 minutes in release-build-3; -j2 runs the tile's sign-off beside the top's flow, -k runs every check past a listed miss; `SIGNOFF_FLAGS=--release` signs both levels off under the release bars) |
 
 Every stage reruns when the content of its inputs changes. Build outputs go to build/, which may be
 a link to a cache folder.
@@ -154,5 +154,5 @@ Verilog, KLayout and Python 3.11.
 | flow/ | the ORFS configurations, hooks and floorplan scripts |
 | checks/ | the project's own checks: layout targets, scan shift, reset, flat timing, view against flat, tile budgets, the bench on the final netlists, the hand-off read-back |
 | signoff/, designs/ | sign-off configurations, the locked limits and the open items |
-| doc/ | the plan, the interface, the review table and the integration notes |
+| doc/ | the plan, the interface, the review table, the integration notes and the release notes |
 | runs/ | records of the runs that decided something, and the layout pictures |
