@@ -98,6 +98,32 @@ The ECO chose top-eco-3's changes (runs/top-eco-3.rst) and routed them as it did
 The routed pictures that the run drew, runs/vru_tile_routed.png and runs/vru_top_routed.png, have
 the MD5 checksums of the committed ones (8e681d46... and 652c15f1...).
 
+Clock trees
+-----------
+
+The final stage's clock report (flow/scripts/top_clock_report.tcl) on the routed top with its ECO
+gives each tree's arrivals at its sinks, the tiles' registers counted with the tile's own insertion
+delay:
+
+::
+
+    Clock arrivals at corner slow, ps, midway between early and late; tiles: clock pin plus 183.1 ps
+    clock    group         sinks      min     mean      max
+    clk      reset            20    544.5    562.0    599.6
+    clk      top            4538    330.9    571.5    611.4
+    clk      all            4554    330.9    571.5    611.4
+    clk      sequencer      1284    551.4    590.3    611.0
+    clk      element        1040    540.6    564.4    586.8
+    clk      hop            2112    542.1    569.8    611.4
+    clk      other            18    330.9    392.4    564.7
+    clk      lockup           64    382.7    422.4    464.6
+    clk      tiles            16    514.1    554.0    598.5
+    reg_clk  registers        38    578.8    579.5    580.7
+    reg_clk  top              38    578.8    579.5    580.7
+
+The tiles' registers lie 514.1 to 598.5 ps, 17.5 ps earlier on average than the top's registers on
+clk, and the 38 registers of reg_clk lie within 1.9 ps of each other, 8.0 ps after clk's mean.
+
 The project's checks
 --------------------
 
