@@ -257,22 +257,11 @@ From clk to reg_clk, from reg_clk to clk   57              38
 A flag event in the clk domain is held for two clk cycles so that exactly one reg_clk edge takes it
 into FLAGS. The sequencer uses CTRL.ENABLE as a timed level.
 
-At the top, the tiles have a clock tree of their own, and the tree builder builds the tree of the
-top's clock gates and registers without them (flow/scripts/top_tile_clock.tcl). Built together with
-the clock gates, the tiles lay 72 ps apart at the clock tree stage and 84 ps apart once routed
-(runs/clock-diagnosis-1.rst). Each row of eight tile clock pins stands on one line at the column
-pitch, so the tiles' tree is an H-tree whose branches are equal by construction: a buffer at the
-row's centre drives buffers at the centres of its halves, those drive buffers at the centres of
-their quarters, and each of these drives two tile pins, all 1.8 um beyond the tile edge that holds
-the pins. The two rows hang on one buffer in the column channel halfway between them. Both trees
-start where the port's single-load buffers end, each behind a chain of delay buffers, and the
-chains bring the tiles' mean register arrival (clock pin plus the view's 183.1 ps at SS) to the
-mean of the top's registers at the slow corner, on placement estimates at the clock tree stage
-(runs/tile-clock-1.rst gives the offsets that global route and extraction then find). The top's registers that no clock gate drives (about 170) get leaves of their
-own after the tree builder: groups of at most 16 within 40 um squares, each with a leaf buffer
-beside it, fed from the nearest leaf net of the clock gates' tree through delay stages that bring
-the group within 10 ps of the gated registers' mean arrival at the slow corner. The lockup latches
-after a tile take that tile's clock net, through a leaf beside its clock pin. reg_clk is then
+At the top, the tree builder's tree reaches the tile clock pins and the clock gates, balanced with
+the insertion delay of the tile's view. The top's registers that no clock gate drives (about 170)
+get leaves of their own after it: groups of at most 16 within 40 um squares, each with a leaf
+buffer beside it, fed from the nearest leaf net of that tree through delay stages that bring the
+group within 10 ps of the gated registers' mean arrival at the slow corner. reg_clk is then
 delayed at its port to clk's mean arrival.
 
 Resets

@@ -6,17 +6,8 @@ source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
-
-# The tiles' own tree, from the root of the top's tree
-source $::env(TOP_SCRIPTS)/top_clock_tree.tcl
-source $::env(TOP_SCRIPTS)/top_tile_clock.tcl
-tile_clock::build
-
 source $::env(TOP_SCRIPTS)/top_register_taps.tcl
 build_register_taps clk
-
-# The taps move the top registers' mean: bring the tiles to it again
-tile_clock::balance
 
 source $::env(TOP_SCRIPTS)/top_clock_balance.tcl
 
@@ -65,18 +56,8 @@ proc mend_hold {margin setup_room} {
 }
 mend_hold $::env(HOLD_SLACK_MARGIN) 100
 
-# Legalize the repair buffers and connect their supplies. The spine
-# registers stand FIRM beside their tile pins, and a register that the
-# repair made larger can overlap its neighbour: let the legalizer move them
-# for this pass, and hold them again after it.
-set firm [lmap inst [[ord::get_db_block] getInsts] {expr {[$inst getPlacementStatus] eq "FIRM" ? $inst : [continue]}}]
-foreach inst $firm {
-  $inst setPlacementStatus PLACED
-}
+# Legalize the repair buffers and connect their supplies
 detailed_placement
-foreach inst $firm {
-  $inst setPlacementStatus FIRM
-}
 check_placement -verbose
 global_connect
 

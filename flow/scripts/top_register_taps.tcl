@@ -10,11 +10,9 @@
 #
 # This stage takes those sinks off that tree after it is built, and gives
 # each small group of them a leaf buffer of its own beside them. The leaf
-# hangs on the nearest leaf net of the tree that clocks the clock gates,
-# through a chain of buffers that brings the group to the mean arrival of
-# the gated registers at the slow corner. The lockup latches after a tile
-# hang on that tile's clock net, from the tiles' own tree
-# (flow/scripts/top_tile_clock.tcl), through a leaf beside its clock pin.
+# hangs on the nearest leaf net of the tree that clocks the tiles and the
+# clock gates, through a chain of buffers that brings the group to the
+# mean arrival of the gated registers at the slow corner.
 #
 # Sourced in the clock tree stage, after clock_tree_synthesis, with the
 # slow corner's parasitics estimated from placement.
@@ -53,7 +51,7 @@ namespace eval register_taps {
 
   # Walk the buffer network from the clock port. Return the free-running
   # sinks, the buffers that lead to nothing else, and the nets that drive a
-  # clock gate.
+  # clock gate or a tile.
   proc survey {port} {
     set block [ord::get_db_block]
     set sinks {}
@@ -66,11 +64,6 @@ namespace eval register_taps {
       set feeds_other 0
       foreach iterm [loads $net] {
         set inst [$iterm getInst]
-        # The tiles' own tree (flow/scripts/top_tile_clock.tcl) is neither
-        # a tap point nor a buffer to take away
-        if {[string match tile_clock_* [$inst getName]]} {
-          continue
-        }
         if {[is_sink $iterm]} {
           lappend sinks $iterm
         } elseif {[is_buffer $inst]} {
@@ -183,7 +176,7 @@ namespace eval register_taps {
 }
 
 proc build_register_taps {port} {
-  namespace upvar register_taps units units leaf_master leaf_master big_leaf_master big_leaf_master \
+  namespace upvar register_taps leaf_master leaf_master big_leaf_master big_leaf_master \
     stage_master stage_master group_size group_size
   set block [ord::get_db_block]
   register_taps::pin_map
@@ -257,25 +250,16 @@ proc build_register_taps {port} {
   set index 0
   set leaves {}
   set latch_leaves 0
-  set groups [lmap group [register_taps::groups $registers] {list $group "" ""}]
+  set groups [lmap group [register_taps::groups $registers] {list $group ""}]
   dict for {tile group} $latch_groups {
-    lappend groups [list $group [[[$block findInst $tile] findITerm clk] getNet] $tile]
+    lappend groups [list $group [[[$block findInst $tile] findITerm clk] getNet]]
   }
   foreach entry $groups {
-    lassign $entry group best tile
+    lassign $entry group best
     set xs [lmap iterm $group {lindex [register_taps::centre [$iterm getInst]] 0}]
     set ys [lmap iterm $group {lindex [register_taps::centre [$iterm getInst]] 1}]
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    if {$tile ne ""} {
-      # A latch group's leaf stands beside its tile's clock pin, outside the
-      # tile, so that the tiles' own tree carries the same short stub at every
-      # tile and its branches stay equal; the leaf drives the wire to the latches
-      set box [[$block findInst $tile] getBBox]
-      lassign [[[$block findInst $tile] findITerm clk] getAvgXY] found x pin_y
-      set beyond [expr {round(2.5 * $units)}]
-      set y [expr {$pin_y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + $beyond : [$box yMin] - $beyond}]
-    }
     if {$best eq ""} {
       set distance Inf
       foreach point $points {

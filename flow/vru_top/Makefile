@@ -167,7 +167,7 @@ CTS_SETTINGS = PRE_CTS_TCL CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL TOP_FLOW
 $(STAMPS)/cts.sha: $(TOP_RESULTS)/3_place.odb $(VIEWS)/vru_tile_fast.lib FORCE
 	$(call update_stamp,$(TOP_RESULTS)/3_place.odb $(VIEWS)/vru_tile_slow.lib $(VIEWS)/vru_tile_fast.lib \
 	  $(VIEWS)/vru_tile_slow.lib.latency $(PROJECT_DIR)/constraints/vru_top_flow.sdc \
-	  $(addprefix $(SCRIPTS)/,top_cts_wires.tcl top_tile_clock.tcl top_cts_repair.tcl top_register_taps.tcl top_clock_balance.tcl \
+	  $(addprefix $(SCRIPTS)/,top_cts_wires.tcl top_cts_repair.tcl top_register_taps.tcl top_clock_balance.tcl \
 	  top_clock_report.tcl top_clock_tree.tcl),$(call top_values,$(CTS_SETTINGS)))
 
 cts: $(TOP_RESULTS)/4_cts.odb
@@ -178,7 +178,7 @@ $(TOP_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 GRT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL FASTROUTE_TCL
 
 $(STAMPS)/grt.sha: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call update_stamp,$(TOP_RESULTS)/4_cts.odb $(addprefix $(SCRIPTS)/,top_route_setup.tcl top_route_report.tcl top_tile_clock.tcl top_clock_report.tcl top_clock_tree.tcl), \
+	$(call update_stamp,$(TOP_RESULTS)/4_cts.odb $(addprefix $(SCRIPTS)/,top_route_setup.tcl top_route_report.tcl top_clock_report.tcl top_clock_tree.tcl), \
 	  $(call top_values,$(GRT_SETTINGS)))
 
 grt: $(TOP_RESULTS)/5_1_grt.odb
