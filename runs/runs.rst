@@ -65,6 +65,12 @@ tile T3 clean build   sign-off, full    +27.9     0         +9.0      -         
 tile T3 clean build   release, full     +27.9     0         +9.0      -           0      2,024     release-build-2
 tile T3 release 1.0   release, full     +27.9     0         +9.0      -           0      2,024     release-build-3
 top R3 release 1.0    release, full     +5.7      0         +2.5      -           0      3,622     release-build-3
+top R3 rebuilt        sign-off, full    +5.7      0         +2.5      -           0      3,622     tile-budgets-1
+top T1 tile tree      clock tree        +9.8      -         -6.9      -           -      -         tile-clock-1
+top T1 tile tree      global route      -13.4     -         -4.0      0           -      -         tile-clock-1
+top T2 tile tree      clock tree        +5.3      -         +2.4      -           -      -         tile-clock-1
+top T2 tile tree      global route      +4.4      -         +0.2      0           -      -         tile-clock-1
+top T2 tile tree      extracted (flow)  +13.8     -         -30.7     -           -      -         tile-clock-1
 ====================  ================  ========  ========  ========  ==========  =====  ========  ========================
 
 The bench and mutant runs are in function-1 to function-3, the lane count in lanes-1, the tile's
@@ -76,3 +82,7 @@ the row after it reads them again after extraction (runs/top-eco-3.rst). signoff
 signoff-top-8's record, gave SIGNOFF PASS on the same database with the same figures. The rows
 release 1.0 come from the clean build of release 1.0 (commit 7cbd085), with the release bars at
 both levels, and the clock estimates before detailed routing are examined in clock-diagnosis-1.
+The row top R3 rebuilt is a build of commit 859c13f in an empty cache, whose sign-off and checks
+equal release-build-3's; tile-budgets-1 measures on it why the tile budgets are missed. The rows
+T1 and T2 give the tiles a clock tree of their own (tile-clock-1); T2's extracted row is the ECO's
+view before its changes, and the run went no further. The flow was set back to R3's.

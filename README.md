@@ -86,16 +86,24 @@ Open. Sign-off measures none of these, and signoff/pending is empty:
   the two runs (release-build-3). `make view-correlation` fails on them.
 - The top does not meet the tile's port budgets (make tile-budgets). The node inputs arrive about
   240 to 323 ps after the tile's clock against a budget of 100 ps, and the tile's first node stage
-  takes about 600 ps of the 862 that remain, so raising the budget would fail the tile. The hop
-  registers' placement and clock-to-output, the hold buffers that the tile's hold window asks for,
-  and the head of the tile's first stage are the causes to work on.
+  takes about 600 ps of the 862 that remain, so raising the budget would fail the tile. A budget
+  pair of 100 and 0 ps is a window of 100 ps, where the top's median pin needs about 120 ps (the
+  spine register's clock-to-output at SS against FF, the derate on both clock paths, the hold
+  uncertainty) and the tile takes 199 ps or more on every class (runs/tile-budgets-1.rst). The
+  budgets are to be set as wider windows that both levels keep, and the tile closed again against
+  them; that was not done.
 - The tiles' registers are clocked 17.5 ps before the top's on average at SS (eco-checks-2). Global
   route foresees that offset but the clock-tree stage, which balances the tiles, does not. The
   platform's layer resistances lie 13 to 55% above the extraction rules' on M2 to M4, the clock
   nets' capacitance 26% below, and the tree builder itself spreads the tiles' clock pins over
   72 ps (runs/clock-diagnosis-1.rst). Calibrating the layer resistances, and balancing the tiles
   again after global route, are the fixes. A prototype of the balance narrowed the tiles' spread
-  from 72.2 to 44.9 ps at the clock tree, with setup and hold unchanged.
+  from 72.2 to 44.9 ps at the clock tree, with setup and hold unchanged. A clock tree of the
+  tiles' own, an H-tree per row (runs/tile-clock-1.rst, commit 5bcf7e8), brought them within 2 ps
+  of each other at the clock tree stage, but 41.7 ps apart once routed, the north row up to 44 ps
+  after the top's registers, and the ECO then needed 2,804 hold buffers at the tiles' inputs. Its
+  spans of up to 137 um between buffers leave the branch delays to the layers that the router
+  chooses; it was taken out of the flow again (e8a9cc2).
 - The sequencer's result FIFO and pending entries lie largely in the south strip under column 0,
   outside the 11.664 um west region, which is not fenced (doc/plan.rst, Floorplan). A fenced
   south-west region was not built.
