@@ -71,6 +71,9 @@ top T1 tile tree      global route      -13.4     -         -4.0      0         
 top T2 tile tree      clock tree        +5.3      -         +2.4      -           -      -         tile-clock-1
 top T2 tile tree      global route      +4.4      -         +0.2      0           -      -         tile-clock-1
 top T2 tile tree      extracted (flow)  +13.8     -         -30.7     -           -      -         tile-clock-1
+top T4 repeaters      clock tree        +6.9      -         -9.9      -           -      -         tile-clock-1
+top T4 repeaters      global route      -2.4      -         -2.8      0           -      -         tile-clock-1
+top T4 repeaters      extracted (flow)  +3.7      -         -13.3     -           -      -         tile-clock-1
 ====================  ================  ========  ========  ========  ==========  =====  ========  ========================
 
 The bench and mutant runs are in function-1 to function-3, the lane count in lanes-1, the tile's
@@ -84,5 +87,5 @@ release 1.0 come from the clean build of release 1.0 (commit 7cbd085), with the 
 both levels, and the clock estimates before detailed routing are examined in clock-diagnosis-1.
 The row top R3 rebuilt is a build of commit 859c13f in an empty cache, whose sign-off and checks
 equal release-build-3's; tile-budgets-1 measures on it why the tile budgets are missed. The rows
-T1 and T2 give the tiles a clock tree of their own (tile-clock-1); T2's extracted row is the ECO's
-view before its changes, and the run went no further. The flow was set back to R3's.
+T1, T2 and T4 give the tiles a clock tree of their own (tile-clock-1); the extracted rows are the
+ECO's view before its changes, and the runs went no further. The flow was set back to R3's.

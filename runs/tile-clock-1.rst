@@ -4,8 +4,10 @@ tile-clock-1: a clock tree of the tiles' own at the top
 The tiles' clock pins hang on the tree builder's tree together with the clock gates, and lie 72 ps
 apart at the clock tree stage and 84 ps apart on the routed top, 17.5 ps before the top's registers
 on average (runs/clock-diagnosis-1.rst). This run gave the tiles a tree of their own and took it
-through routing. It did not hold through routing, and the flow was set back (commit e8a9cc2), so
-the release flow is unchanged. The attempt is recorded for the next one.
+through routing. In its first form the tiles drifted apart again once routed; with repeaters
+along its spans (T4) they stayed within 16.9 ps but came 15 ps after the top's registers, and the
+ECO's hold buffers grew. The flow was set back (commit e8a9cc2), so the release flow is unchanged.
+The attempt is recorded for the next one.
 
 Method
 ------
@@ -28,7 +30,10 @@ recipes and thread counts in a flow variant of its own. T2 is the commit's versi
 ECO's detailed route, where it was stopped. T1 and T3 were intermediate versions of the script
 that were not committed: T1 placed the latches' leaves beside the latches and sized only the last
 stage of the chain that changed last; T3 is T2 with a non-default rule of double width and
-spacing on the tiles' tree from global route on.
+spacing on the tiles' tree from global route on; T4 is T2 with a repeater at most 35 um apart
+along every span of the tree (three on each half of a row, one on each quarter), run through
+detailed route and the ECO's first step, which extracts the routed top and chooses its changes.
+T4's script is flow/diagnostics/top_tile_clock.tcl.
 
 Tiles against the top's registers
 ---------------------------------
@@ -44,6 +49,7 @@ Run          Clock tree: tiles' range,          Global route                    
 reference    553.6 to 625.8, +4.7               564.4 to 655.4, -16.5              514.1 to 598.5, -17.5
 T1           559.5 to 570.1, -8.2               551.5 to 579.9, -34.6              500.9 to 562.7, -10.0
 T2           556.1 to 558.1, -0.5               572.7 to 594.2, -9.1               533.9 to 575.6, +23.3
+T4           615.5 to 619.0, -0.1               641.5 to 644.2, -8.5               597.0 to 613.9, +14.9
 ===========  =================================  =================================  =================================
 
 The tiles' own tree brings them within 2 ps of each other at the clock tree stage, but neither
@@ -74,7 +80,8 @@ T1 had the sequencer, the element port and hop registers and the reset copies wi
 Global route's setup improved from -21.3 ps (reference) to +4.4 ps (T2).
 
 Hold did not survive routing. In T2, on extracted parasitics, 1,254 endpoints held by less than the
-ECO's margin, 1,134 of them at the inputs of the eight north-row tiles, and FF hold was -30.7 ps.
+ECO's margin, 1,134 of them at the inputs of the eight north-row tiles, and hold was -30.7 ps at FF
+and -24.7 ps at SS.
 The ECO chose 2,804 hold buffers and still left -13.5 ps at FF; the run was stopped in the ECO's
 detailed route. Those buffers stand on the tile inputs whose arrival the tile budgets limit, so the
 budgets would have moved the wrong way.
@@ -94,10 +101,23 @@ Tried and dropped
 - T3's non-default rule stopped global route with GRT-0183 (heap underflow during 3D maze routing,
   net2948), as the sign-off tool's notes on closing report for such rules on clock nets.
 
+Repeaters (T4)
+--------------
+
+With repeaters the tiles stayed 2.7 ps apart at global route and 16.9 ps apart once routed (north
+row 605.2 to 613.9 ps, south row 597.0 to 602.5 ps at SS), and the tree now scales with the top's
+between corners: the routed tiles came 14.9 ps after the top's registers at SS and 15.1 ps after
+them at FF. The offset is still not foreseen (-0.1 ps at the clock tree stage, -8.5 ps at global
+route, +14.9 ps routed), and it cost hold at the tiles' inputs: the ECO found 737 endpoints under
+its margin and hold at -13.3 ps at FF and -30.5 ps at SS, chose 1,046 hold buffers (against 222 in
+top-eco-3's ECO, which release-build-3 repeated) and left -2.9 ps at FF for its clock swaps to
+mend. The repeaters raised the insertion delay: the top's
+registers came at 589.8 ps on the routed top against 571.5 ps in the reference. T4 was not taken
+further and is not in the flow.
+
 Next
 ----
 
-A tree whose delay lies in its cells: repeaters at most about 35 um apart along the spans, so that
-the layer of a span matters little and the tree scales with the top's between corners, balanced at
-both SS and FF. Its cost is about 60 ps more insertion delay, and with it more derate on the paths
-between the tiles and the spine registers.
+T4's tree, with the tiles aimed some 15 ps before the top's registers at the clock tree stage, as
+the routed offset of T4 suggests, then a full build through the ECO and sign-off, with the budgets
+and the view correlation measured on it.

@@ -103,7 +103,9 @@ Open. Sign-off measures none of these, and signoff/pending is empty:
   of each other at the clock tree stage, but 41.7 ps apart once routed, the north row up to 44 ps
   after the top's registers, and the ECO then needed 2,804 hold buffers at the tiles' inputs. Its
   spans of up to 137 um between buffers leave the branch delays to the layers that the router
-  chooses; it was taken out of the flow again (e8a9cc2).
+  chooses. With repeaters at most 35 um apart the routed tiles stayed within 16.9 ps of each other
+  but came 14.9 ps after the top's registers, and the ECO chose 1,046 hold buffers. The tree was
+  taken out of the flow again (e8a9cc2).
 - The sequencer's result FIFO and pending entries lie largely in the south strip under column 0,
   outside the 11.664 um west region, which is not fenced (doc/plan.rst, Floorplan). A fenced
   south-west region was not built.
