@@ -30,9 +30,16 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / $units / $units}]
 set free_area [expr {$core_area - $tile_area}]
 
+# The sequencer's fence: its members inside and outside its boxes
+source $::env(TOP_SCRIPTS)/top_fence_procs.tcl
+lassign [vru_fence_count] fence_inside fence_outside fence_area
+
 # Tabulate the top's figures
 set summary [open $::env(REPORTS_DIR)/3_top_summary.rpt w]
 foreach line [list \
+  "fence_members_inside $fence_inside" \
+  "fence_members_outside $fence_outside" \
+  [format "fence_member_area_um2 %.1f" $fence_area] \
   "cells $cells" \
   [format "cell_area_um2 %.1f" $cell_area] \
   [format "core_area_um2 %.1f" $core_area] \

@@ -1,5 +1,13 @@
 # Top global route settings
 
+# Repair and hold buffers in the sequencer's fence stay in it
+source $::env(TOP_SCRIPTS)/top_fence_procs.tcl
+
+# Layer resistances of an experiment, where TOP_LAYER_RC names a file of them
+if {[info exists ::env(TOP_LAYER_RC)] && $::env(TOP_LAYER_RC) ne ""} {
+  source $::env(TOP_LAYER_RC)
+}
+
 # Derate the routing layers by 5% in place of the platform's 25%. The
 # channels between the tile rows hold the spine registers beside the tile
 # pins, and with the stock derating their wires spill over the tiles, where

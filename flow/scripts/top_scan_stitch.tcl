@@ -1,5 +1,9 @@
 # Top scan chain stitching
 
+# The sequencer's and the result FIFO's fences first, with their members
+# moved into them, so that the chains follow the cells' final places
+source $::env(TOP_SCRIPTS)/top_fence.tcl
+
 source $::env(TOP_SCRIPTS)/top_scan_enable_buffer.tcl
 source $::env(TOP_SCRIPTS)/scan_procs.tcl
 

@@ -25,6 +25,9 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/vru_top/$(FLOW_VARIANT)
 TOP_LOGS = $(TOP_WORK)/logs/asap7/vru_top/$(FLOW_VARIANT)
 TOP_PLAN_DIR = $(TOP_WORK)/plan/$(FLOW_VARIANT)
 STAMPS = $(TOP_WORK)/stamps/$(FLOW_VARIANT)
+# The tile's views are shared by every variant of the top, and so are their
+# stamps: a variant of its own would write them again while another reads them
+VIEW_STAMPS = $(TOP_WORK)/stamps/views
 VIEWS = $(PROJECT_DIR)/build/vru_tile/views
 TILE_RESULTS = $(PROJECT_DIR)/build/vru_tile/results/asap7/vru_tile/$(TILE_VARIANT)
 
@@ -69,23 +72,23 @@ views: lef libs
 lef: $(VIEWS)/vru_tile.lef
 libs: $(VIEWS)/vru_tile_slow.lib $(VIEWS)/vru_tile_typical.lib $(VIEWS)/vru_tile_fast.lib
 
-$(STAMPS)/lef.sha: FORCE
+$(VIEW_STAMPS)/lef.sha: FORCE
 	@test -n "$(TILE_ODB)" || { echo "No tile database in $(TILE_RESULTS)"; exit 1; }
 	$(call update_stamp,$(TILE_ODB) $(SCRIPTS)/abstract_lef.tcl,echo $(TILE_ODB))
 
-$(VIEWS)/vru_tile.lef: $(STAMPS)/lef.sha
+$(VIEWS)/vru_tile.lef: $(VIEW_STAMPS)/lef.sha
 	@mkdir -p $(VIEWS)
 	ABSTRACT_LEFS="$(KIT_LEFS)" ABSTRACT_ODB=$(TILE_ODB) ABSTRACT_LEF=$@ \
 	  $(OPENROAD) $(SCRIPTS)/abstract_lef.tcl 2>&1 | tee $(VIEWS)/vru_tile_lef.log
 
-$(STAMPS)/lib_%.sha: FORCE
+$(VIEW_STAMPS)/lib_%.sha: FORCE
 	@test -n "$(TILE_ODB)" || { echo "No tile database in $(TILE_RESULTS)"; exit 1; }
 	$(call update_stamp,$(TILE_ODB) $(TILE_SPEF) $(TILE_SDC) $(SCRIPTS)/abstract_timing.tcl $(PROJECT_DIR)/flow/liberty_tables.py \
 	  $($*_LIBS),echo $(TILE_ODB) $($*_LIBS))
 
 # Write each corner's model in a session of its own, then put the tile's
 # derated checks and both clock-to-output delays into it
-$(VIEWS)/vru_tile_%.lib: $(STAMPS)/lib_%.sha
+$(VIEWS)/vru_tile_%.lib: $(VIEW_STAMPS)/lib_%.sha
 	@mkdir -p $(VIEWS)
 	ABSTRACT_LIBS="$($*_LIBS)" ABSTRACT_ODB=$(TILE_ODB) ABSTRACT_SDC=$(TILE_SDC) ABSTRACT_SPEF=$(TILE_SPEF) \
 	  ABSTRACT_CORNER=$* ABSTRACT_LIB=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -138,11 +141,11 @@ $(TOP_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 
 # Placement of the top's own cells
 PLACE_SETTINGS = PRE_GLOBAL_PLACE_SKIP_IO_TCL PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL PLACE_DENSITY \
-  POST_DETAIL_PLACE_TCL GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN ADDITIONAL_LIBS
+  PRE_DETAIL_PLACE_TCL DETAIL_PLACEMENT_ARGS POST_DETAIL_PLACE_TCL TOP_FENCE_UTILIZATION GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN ADDITIONAL_LIBS
 
 $(STAMPS)/place.sha: $(TOP_RESULTS)/2_floorplan.odb FORCE
 	$(call update_stamp,$(TOP_RESULTS)/2_floorplan.odb $(VIEWS)/vru_tile_slow.lib \
-	  $(addprefix $(SCRIPTS)/,top_spine.tcl top_scan_enable_keep.tcl top_scan_enable_buffer.tcl scan_procs.tcl top_scan_stitch.tcl top_place_report.tcl), \
+	  $(addprefix $(SCRIPTS)/,top_spine.tcl top_fence.tcl top_fence_procs.tcl top_scan_enable_keep.tcl top_scan_enable_buffer.tcl scan_procs.tcl top_scan_stitch.tcl top_place_report.tcl), \
 	  $(call top_values,$(PLACE_SETTINGS)))
 
 place: $(TOP_RESULTS)/3_place.odb
@@ -162,12 +165,12 @@ $(TOP_REPORTS)/3_top_timing.rpt: $(STAMPS)/report.sha
 	  openroad -no_init -threads $(NUM_CORES) -gui -exit $(SCRIPTS)/top_report.tcl 2>&1 | tee $(TOP_LOGS)/3_top_report.log
 
 # Clock tree and timing repair at both corners
-CTS_SETTINGS = PRE_CTS_TCL CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL TOP_FLOW_SDC SLOW_LIB_FILES FAST_LIB_FILES TILE_LATENCY
+CTS_SETTINGS = TOP_LAYER_RC PRE_CTS_TCL CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL TOP_FLOW_SDC SLOW_LIB_FILES FAST_LIB_FILES TILE_LATENCY
 
 $(STAMPS)/cts.sha: $(TOP_RESULTS)/3_place.odb $(VIEWS)/vru_tile_fast.lib FORCE
 	$(call update_stamp,$(TOP_RESULTS)/3_place.odb $(VIEWS)/vru_tile_slow.lib $(VIEWS)/vru_tile_fast.lib \
 	  $(VIEWS)/vru_tile_slow.lib.latency $(PROJECT_DIR)/constraints/vru_top_flow.sdc \
-	  $(addprefix $(SCRIPTS)/,top_cts_wires.tcl top_cts_repair.tcl top_register_taps.tcl top_clock_balance.tcl \
+	  $(addprefix $(SCRIPTS)/,top_cts_wires.tcl top_fence_procs.tcl top_cts_repair.tcl top_register_taps.tcl top_clock_balance.tcl \
 	  top_clock_report.tcl top_clock_tree.tcl),$(call top_values,$(CTS_SETTINGS)))
 
 cts: $(TOP_RESULTS)/4_cts.odb
@@ -175,10 +178,10 @@ $(TOP_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	$(ORFS_TOP) do-4_1_cts do-4_cts
 
 # Global route on M2 to M7, with timing repair on its parasitics
-GRT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL FASTROUTE_TCL
+GRT_SETTINGS = TOP_LAYER_RC MIN_ROUTING_LAYER MAX_ROUTING_LAYER PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL FASTROUTE_TCL
 
 $(STAMPS)/grt.sha: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call update_stamp,$(TOP_RESULTS)/4_cts.odb $(addprefix $(SCRIPTS)/,top_route_setup.tcl top_route_report.tcl top_clock_report.tcl top_clock_tree.tcl), \
+	$(call update_stamp,$(TOP_RESULTS)/4_cts.odb $(addprefix $(SCRIPTS)/,top_route_setup.tcl top_fence_procs.tcl top_route_report.tcl top_clock_report.tcl top_clock_tree.tcl), \
 	  $(call top_values,$(GRT_SETTINGS)))
 
 grt: $(TOP_RESULTS)/5_1_grt.odb
@@ -208,7 +211,7 @@ ECO_SETTINGS = ECO_HOLD_MARGIN ECO_ROUND2_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_H
 
 $(STAMPS)/eco.sha: $(TOP_RESULTS)/5_3_fillcell.odb FORCE
 	$(call update_stamp,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.sdc $(PROJECT_DIR)/constraints/vru_top_flow.sdc \
-	  $(addprefix $(SCRIPTS)/,top_eco.tcl top_eco_apply.tcl top_eco_place.tcl top_net_names.tcl top_route_setup.tcl), \
+	  $(addprefix $(SCRIPTS)/,top_eco.tcl top_eco_apply.tcl top_eco_place.tcl top_net_names.tcl top_route_setup.tcl top_fence_procs.tcl), \
   $(call top_values,$(ECO_SETTINGS)); echo threads $(ECO_CORES))
 
 eco: $(TOP_RESULTS)/5_route.odb

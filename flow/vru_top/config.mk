@@ -60,8 +60,18 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_spine.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan_enable_keep.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan_stitch.tcl
+# The sequencer's and the result FIFO's fences, built after global placement
+# (flow/scripts/top_fence.tcl, from top_scan_stitch.tcl). Port and repair
+# buffers in a fence join it before legalizing. The legalizer may move a
+# cell up to 110 um sideways and 60 um up or down, as it spreads the
+# members that were moved to a fence's edge.
+export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_fence_procs.tcl
+export DETAIL_PLACEMENT_ARGS = -max_displacement {110 60}
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place_report.tcl
 export PLACE_DENSITY ?= 0.50
+# The FIFO's fence (flow/scripts/top_fence.tcl) is sized to hold its
+# entries and write logic at this utilization
+export TOP_FENCE_UTILIZATION = 0.50
 
 # Leave routability mode off: its estimate counts the tiles, where only M7
 # is free, as overflow, and global routing of the placed top had none.

@@ -1,0 +1,234 @@
+# Fences of the sequencer and the result FIFO: procedures that the
+# placement, clock tree, global route and ECO stages share.
+#
+# Each fence is an exclusive region of one box with a group of the same
+# name (flow/scripts/top_fence.tcl builds them before global placement).
+# The legalizer keeps every cell outside a group out of a fence, and cells
+# that the flow creates later (port buffers, repair, clock and hold
+# buffers) join no group. Before each legalization, vru_fence_adopt
+# therefore adds such cells to the fence where they belong, so that the
+# legalizer leaves them there rather than moving them tens of um away.
+
+set ::vru_fences {seq_fence fifo_fence}
+
+# Each fence that the database holds, as a list of name, group and box in
+# database units
+proc vru_fence_list {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach name $::vru_fences {
+    set region [$block findRegion $name]
+    set group [$block findGroup $name]
+    if {$region eq "NULL" || $group eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend fences [list $name $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+  }
+  return $fences
+}
+
+proc vru_fence_inside {box x y} {
+  lassign $box x1 y1 x2 y2
+  return [expr {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2}]
+}
+
+proc vru_fence_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The fence, as an index into the list, that holds a point, or -1
+proc vru_fence_at {fences x y} {
+  set index 0
+  foreach fence $fences {
+    if {[vru_fence_inside [lindex $fence 2] $x $y]} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+# Movable cells of the top's own logic that no group holds
+proc vru_fence_free_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} {
+      continue
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+# Whether every cell and port that a cell's nets reach belongs to a fence:
+# members of its group, cells still in the candidate set, or the
+# sequencer's res_* and cmd_* ports
+proc vru_fence_reaches_only {inst group candidate_set} {
+  upvar 1 $candidate_set candidate
+  set neighbours 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {![regexp {^(res_|cmd_)} [$bterm getName]]} {
+        return 0
+      }
+      incr neighbours
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} {
+        continue
+      }
+      if {[$other_inst getGroup] ne $group && ![info exists candidate($other_inst)]} {
+        return 0
+      }
+      incr neighbours
+    }
+  }
+  return [expr {$neighbours > 0}]
+}
+
+# Whether a cell connects to at least one member of a group
+proc vru_fence_touches {inst group} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[[$other getInst] getGroup] eq $group} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# The point just outside the nearest edge of the tile that a cell's centre
+# lies over, or an empty list where it lies over none: the legalizer would
+# move the cell there
+proc vru_fence_tile_exit {tiles x y} {
+  foreach tile $tiles {
+    lassign $tile x1 y1 x2 y2
+    if {$x < $x1 || $x >= $x2 || $y < $y1 || $y >= $y2} {
+      continue
+    }
+    set exits [list [list [expr {$x - $x1}] [expr {$x1 - 1}] $y] [list [expr {$x2 - $x}] $x2 $y] \
+      [list [expr {$y - $y1}] $x [expr {$y1 - 1}]] [list [expr {$y2 - $y}] $x $y2]]
+    return [lrange [lindex [lsort -integer -index 0 $exits] 0] 1 2]
+  }
+  return {}
+}
+
+# Add to a fence's group every movable cell that no group holds and that
+#  - has its centre in the fence,
+#  - or reaches only that fence's members, through other such cells
+#    (repair buffers that the resizer put over a tile between two members,
+#    say): the largest such set, found by dropping every candidate that
+#    reaches anything else until none is dropped,
+#  - or stands over a tile whose nearest edge opens into the fence, and
+#    connects to one of its members, as the resizer's buffers on nets that
+#    leave the sequencer do.
+# Returns the number added.
+proc vru_fence_adopt {} {
+  set fences [vru_fence_list]
+  if {![llength $fences]} {
+    return 0
+  }
+  set added 0
+  foreach inst [vru_fence_free_cells] {
+    lassign [vru_fence_centre $inst] x y
+    set index [vru_fence_at $fences $x $y]
+    if {$index >= 0} {
+      [lindex $fences $index 1] addInst $inst
+      incr added
+    }
+  }
+  foreach fence $fences {
+    set group [lindex $fence 1]
+    array unset candidate
+    array set candidate {}
+    foreach inst [vru_fence_free_cells] {
+      set candidate($inst) 1
+    }
+    set dropped 1
+    while {$dropped} {
+      set dropped 0
+      foreach inst [array names candidate] {
+        if {![vru_fence_reaches_only $inst $group candidate]} {
+          unset candidate($inst)
+          set dropped 1
+        }
+      }
+    }
+    foreach inst [array names candidate] {
+      $group addInst $inst
+      incr added
+    }
+  }
+  set tiles {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend tiles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach inst [vru_fence_free_cells] {
+    lassign [vru_fence_centre $inst] x y
+    set exit [vru_fence_tile_exit $tiles $x $y]
+    if {![llength $exit]} {
+      continue
+    }
+    set index [vru_fence_at $fences {*}$exit]
+    if {$index >= 0 && [vru_fence_touches $inst [lindex $fences $index 1]]} {
+      [lindex $fences $index 1] addInst $inst
+      incr added
+    }
+  }
+  return $added
+}
+
+# Members of every fence inside and outside their fence, and their area in
+# um2
+proc vru_fence_count {} {
+  set inside 0
+  set outside 0
+  set area 0
+  foreach fence [vru_fence_list] {
+    lassign $fence name group box
+    foreach inst [$group getInsts] {
+      lassign [vru_fence_centre $inst] x y
+      if {[vru_fence_inside $box $x $y]} {
+        incr inside
+      } else {
+        incr outside
+      }
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list $inside $outside [expr {$area / double($units * $units)}]]
+}
+
+# Legalize with the new cells in the fences adopted first
+if {[info commands ::vru_fence_detailed_placement] eq ""} {
+  rename ::detailed_placement ::vru_fence_detailed_placement
+  proc ::detailed_placement {args} {
+    set added 0
+    if {![info exists ::vru_fence_adopt_off]} {
+      set added [vru_fence_adopt]
+    }
+    if {$added > 0} {
+      puts "Fence: $added new cells joined the fences' groups"
+    }
+    uplevel 1 [list ::vru_fence_detailed_placement {*}$args]
+  }
+}
