@@ -372,16 +372,22 @@ result FIFO and the result register beside its pins. The top's floorplan script 
 register beside the tile pins that it drives. Channels between tiles are straight and at most 10 um
 wide.
 
-The layout does not keep the sequencer inside the west region, since the region is not fenced and
-the placer follows the data. On the placed top of top-route-3 (3_place.odb, counted by register
-name) the AXI registers and the four command entries lie in the west region, beside the cmd_* and
-AXI pins. The result FIFO lies mostly in the south strip under column 0 (481 of its 616 cells, up to
-x = 78.6 um and y = 23.8 um), between the res_* pins at the south end of the west edge and tile 15's
-node_sum pins, from which it is written. The pending entries lie half in the west region and half in
-that strip. The sequencer's unnamed logic follows them: the south strip under column 0 holds 1,500 of
-the top's other cells (165.5 um\ :sup:`2`), the west region 1,694 (142.8 um\ :sup:`2`). The hop
-registers of column 0 share that strip. A fenced south-west region sized from this placed area is
-not built: it would move the top's placement, and was left for after release 1.0.
+Two fences keep the sequencer between its pins. The result FIFO, with its output register, is
+placed in the south-west corner: from the west edge along the south strip under column 0 to
+x = 50.436 um, and up to y = 14.58 um, two rows below column 0's hop registers. It lies between the
+res_* pins at the south end of the west edge and tile 15's node_sum pins, from which it is written.
+The command queue, the pending entries and the sequencer's control are placed in the west region
+above it, up to the lowest AXI pin (y = 96.12 um), beside the cmd_* pins. The AXI registers stay
+free above that, beside their pins. Both fences are exclusive, so the hop registers of column 0, the
+east-west tree routes' repeaters and the rest of the top's logic stay outside them. A cell joins a
+fence by its register's name, or when its outputs reach only that fence's registers and ports
+(flow/scripts/top_fence.tcl). The FIFO's corner is sized from the FIFO's area at 50% utilization.
+
+The fences are built after global placement. Global placement spreads a region's cells over the
+region's bounding box and placed the rest of the top worse with regions present, so the members
+are moved into their fences after it, before the scan chains are stitched and the cells legalized
+(runs/top-fence-1.rst). Buffers that a later stage inserts in a fence, or between its members,
+join it before each legalization.
 
 Elements enter on the north edge. Commands, results, AXI4-Lite, the clocks and the resets are on the
 west edge, and scan on the south edge. The frozen die is 561.168 x 153.6 um (86,195 um\ :sup:`2`),

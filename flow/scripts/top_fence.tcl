@@ -1,44 +1,14 @@
-# Fences of the sequencer and the result FIFO
-#
-# The sequencer lies between three groups of pins: cmd_* in the middle of
-# the west edge, res_* at its south end, and the node_sum pins of column
-# 0's south tile, from which the result FIFO is written. Two exclusive
-# regions, each one box, keep it there:
-#  - fifo_fence: the south-west corner, from the die's west edge along the
-#    south strip under column 0's south tile, up to two rows below the hop
-#    registers that top_spine.tcl has fixed under the tile's pins, and as
-#    far east as the FIFO's area needs at TOP_FENCE_UTILIZATION. It lies
-#    between the res_* pins and the tile's node_sum pins, and holds the
-#    result FIFO with its output register;
-#  - seq_fence: the west region above it, up to the first AXI pin, beside
-#    the cmd_* pins, for the command queue, the pending entries and the
-#    sequencer's control.
-# One box each, because the global placer spreads a region's cells over
-# the region's bounding box.
-#
-# The fences are built after global placement (from top_scan_stitch.tcl,
-# POST_GLOBAL_PLACE_TCL) and constrain the legalizer and the later stages.
-# With the fences in global placement, the placer's handling of regions
-# spread the rest of the top too: the broadcast of lane_valid to the tiles
-# lost 234 ps and the hop registers' inverters stood up to 15 um from their
-# registers (runs/top-fence-1.rst). Each member is then moved to the
-# nearest point of its fence and every other cell out of them, before the
-# scan chains are stitched by location, the ports are buffered and the
-# legalizer runs.
-#
-# Members: the sequencer's registers and clock gates that top_spine.tcl
-# has not fixed, and each cell without a register's name (synthesis's
-# unnamed cells, the flow's port, repair and scan buffers) whose outputs
-# reach only the sequencer's registers or its res_* and cmd_ready ports,
-# through other such cells. A cell that reaches only the FIFO's registers
-# or res_* joins the FIFO's fence, and one that reaches any other register
-# of the sequencer, or cmd_ready, joins the sequencer's. Logic shared with the
-# spine, the tiles or the AXI registers stays free.
+# Sequencer and result FIFO fences
 
+# Two one-box exclusive regions, built after global placement: with regions
+# in global placement the placer moved the rest of the top as well, and the
+# lane_valid broadcast lost up to 234 ps (runs/top-fence-1.rst). A cell
+# joins a fence by name, or when its outputs reach only that fence's
+# registers and ports.
 source $::env(TOP_SCRIPTS)/top_fence_procs.tcl
 source $::env(TOP_PLAN)
 
-# An experiment may leave the fences out with a utilization of 0
+# Leave the fences out at a utilization of 0
 if {[info exists ::env(TOP_FENCE_UTILIZATION)] && $::env(TOP_FENCE_UTILIZATION) == 0} {
   puts "Fence: none"
   return
@@ -48,7 +18,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set fence_utilization $::env(TOP_FENCE_UTILIZATION)
 
-# Reach of a cell's outputs: fifo, seq or free, as above
+# Reach of a cell's outputs: fifo, seq or free
 proc fence_join {a b} {
   if {$a eq "free" || $b eq "free"} {
     return free
@@ -99,8 +69,7 @@ proc fence_cell_reach {inst} {
       } elseif {[string match "u_*" $sink_name]} {
         set sink [fence_name_reach $sink_name]
       } else {
-        # Logic without a register's name: synthesis's unnamed cells and the
-        # flow's port, repair and scan buffers
+        # Unnamed logic and the flow's buffers
         set sink [fence_cell_reach $sink_inst]
       }
       set reach [expr {$reach eq "" ? $sink : [fence_join $reach $sink]}]
@@ -125,8 +94,8 @@ set fence_named(fifo) 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]} {
-    # The sequencer's broadcast registers, which top_spine.tcl has fixed at
-    # the head of the element registers, stay out
+    # The sequencer's broadcast registers, fixed by the spine placement,
+    # stay out
     continue
   }
   set name [$inst getName]
@@ -156,8 +125,7 @@ proc snap_up {value grid origin} {
   return [expr {$origin + ceil(($value - $origin) / $grid - 1e-9) * $grid}]
 }
 
-# Free area of a box: the box less the fixed cells (taps, row ends, spine
-# registers) in it
+# Free area of a box
 proc free_area {box} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -183,8 +151,7 @@ set site_width [expr {[[$row getSite] getWidth] / double($units)}]
 lassign $top_core core_x1 core_y1 core_x2 core_y2
 lassign $west_region west_x1 west_y1 west_x2 west_y2
 
-# Height of the south-west corner: two rows below the lowest fixed spine
-# register under column 0's south tile
+# Corner height: two rows below column 0's hop registers
 lassign [dict get $tile_origins u_tile_15] tile_x tile_y
 set tile_x2 [expr {$tile_x + [[[$block findInst u_tile_15] getMaster] getWidth] / double($units)}]
 set hop_low $tile_y
@@ -201,7 +168,7 @@ foreach inst [$block getInsts] {
 }
 set corner_top [expr {$hop_low - 2 * $row_height}]
 
-# Top of the sequencer's fence: the lowest AXI pin
+# Sequencer fence up to the lowest AXI pin
 set axi_low $core_y2
 foreach bterm [$block getBTerms] {
   if {[string match "s_axi_*" [$bterm getName]]} {
@@ -211,7 +178,7 @@ foreach bterm [$block getBTerms] {
 set seq_top [snap_down $axi_low $row_height $core_y1]
 set seq_box [list $core_x1 $corner_top $west_x2 $seq_top]
 
-# The FIFO's corner, as long as its area needs
+# FIFO corner as long as its area needs
 set corner_height [expr {$corner_top - $core_y1}]
 set corner_right [snap_up [expr {$core_x1 + $fence_area(fifo) / $fence_utilization / $corner_height}] $site_width 0.0]
 set fifo_box [list $core_x1 $core_y1 $corner_right $corner_top]
@@ -238,8 +205,8 @@ foreach fence {seq fifo} box [list $seq_box $fifo_box] {
   }
 }
 
-# Members to the nearest point of their fence, other movable cells to the
-# nearest point outside every fence that no tile covers
+# Move members into their fences and other cells out, so that the scan
+# chains, port buffers and legalizer see the final places
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

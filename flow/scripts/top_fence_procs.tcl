@@ -1,18 +1,12 @@
-# Fences of the sequencer and the result FIFO: procedures that the
-# placement, clock tree, global route and ECO stages share.
-#
-# Each fence is an exclusive region of one box with a group of the same
-# name (flow/scripts/top_fence.tcl builds them before global placement).
-# The legalizer keeps every cell outside a group out of a fence, and cells
-# that the flow creates later (port buffers, repair, clock and hold
-# buffers) join no group. Before each legalization, vru_fence_adopt
-# therefore adds such cells to the fence where they belong, so that the
-# legalizer leaves them there rather than moving them tens of um away.
+# Fence procedures
+
+# Cells that a stage makes after the fences exist join no group, and the
+# legalizer would move those inside a fence tens of um away. Every stage
+# that legalizes sources this file, which adopts them first.
 
 set ::vru_fences {seq_fence fifo_fence}
 
-# Each fence that the database holds, as a list of name, group and box in
-# database units
+# Fences as name, group and box
 proc vru_fence_list {} {
   set block [ord::get_db_block]
   set fences {}
@@ -39,7 +33,7 @@ proc vru_fence_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The fence, as an index into the list, that holds a point, or -1
+# Index of the fence that holds a point, or -1
 proc vru_fence_at {fences x y} {
   set index 0
   foreach fence $fences {
@@ -51,7 +45,7 @@ proc vru_fence_at {fences x y} {
   return -1
 }
 
-# Movable cells of the top's own logic that no group holds
+# Movable cells outside every group
 proc vru_fence_free_cells {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -64,9 +58,7 @@ proc vru_fence_free_cells {} {
   return $cells
 }
 
-# Whether every cell and port that a cell's nets reach belongs to a fence:
-# members of its group, cells still in the candidate set, or the
-# sequencer's res_* and cmd_* ports
+# Whether a cell's nets reach only a group, candidates and sequencer ports
 proc vru_fence_reaches_only {inst group candidate_set} {
   upvar 1 $candidate_set candidate
   set neighbours 0
@@ -95,7 +87,7 @@ proc vru_fence_reaches_only {inst group candidate_set} {
   return [expr {$neighbours > 0}]
 }
 
-# Whether a cell connects to at least one member of a group
+# Whether a cell connects to a member
 proc vru_fence_touches {inst group} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -111,9 +103,7 @@ proc vru_fence_touches {inst group} {
   return 0
 }
 
-# The point just outside the nearest edge of the tile that a cell's centre
-# lies over, or an empty list where it lies over none: the legalizer would
-# move the cell there
+# Point beyond the nearest edge of the tile under a cell
 proc vru_fence_tile_exit {tiles x y} {
   foreach tile $tiles {
     lassign $tile x1 y1 x2 y2
@@ -127,16 +117,9 @@ proc vru_fence_tile_exit {tiles x y} {
   return {}
 }
 
-# Add to a fence's group every movable cell that no group holds and that
-#  - has its centre in the fence,
-#  - or reaches only that fence's members, through other such cells
-#    (repair buffers that the resizer put over a tile between two members,
-#    say): the largest such set, found by dropping every candidate that
-#    reaches anything else until none is dropped,
-#  - or stands over a tile whose nearest edge opens into the fence, and
-#    connects to one of its members, as the resizer's buffers on nets that
-#    leave the sequencer do.
-# Returns the number added.
+# Adopt new cells: those inside a fence, those that reach only its members
+# (the largest such set), and those over a tile beside it that touch a
+# member, as the resizer's buffers on the sequencer's nets do
 proc vru_fence_adopt {} {
   set fences [vru_fence_list]
   if {![llength $fences]} {
@@ -195,8 +178,7 @@ proc vru_fence_adopt {} {
   return $added
 }
 
-# Members of every fence inside and outside their fence, and their area in
-# um2
+# Members inside and outside, and their area in um2
 proc vru_fence_count {} {
   set inside 0
   set outside 0
@@ -218,7 +200,7 @@ proc vru_fence_count {} {
   return [list $inside $outside [expr {$area / double($units * $units)}]]
 }
 
-# Legalize with the new cells in the fences adopted first
+# Adopt before every legalization
 if {[info commands ::vru_fence_detailed_placement] eq ""} {
   rename ::detailed_placement ::vru_fence_detailed_placement
   proc ::detailed_placement {args} {

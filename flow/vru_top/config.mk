@@ -69,9 +69,10 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_fence_procs.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {110 60}
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place_report.tcl
 export PLACE_DENSITY ?= 0.50
-# The FIFO's fence (flow/scripts/top_fence.tcl) is sized to hold its
-# entries and write logic at this utilization
-export TOP_FENCE_UTILIZATION = 0.50
+# The FIFO's fence holds its synthesized cells at 35%: at 50% the corner
+# reached 65% with the clock and hold buffers, 22 pins per um2, and detailed
+# routing stalled at 1,730 violations (runs/top-fence-1.rst)
+export TOP_FENCE_UTILIZATION = 0.35
 
 # Leave routability mode off: its estimate counts the tiles, where only M7
 # is free, as overflow, and global routing of the placed top had none.

@@ -1,0 +1,72 @@
+top-fence-1: fences for the sequencer and the result FIFO
+=========================================================
+
+On the placed top of release 1.0 (top-route-3) the sequencer and its result FIFO spilled out of the
+11.664 um west region into the south strip under column 0: 481 of the FIFO's 616 cells lay there,
+up to x = 78.6 um, beside the hop registers of column 0 and under the east-west tree routes. The
+flow now builds two exclusive regions (flow/scripts/top_fence.tcl), each of one box:
+
+- fifo_fence, the south-west corner: from the core's west edge along the south strip, up to two
+  rows below the lowest hop register that flow/scripts/top_spine.tcl fixes under column 0's south
+  tile, and as far east as the FIFO's synthesized area needs at 35% utilization (to x = 71.334 um,
+  y = 14.58 um). It lies between the res_* pins and tile 15's node_sum pins, from which the FIFO
+  is written, and holds the whole FIFO with its output register;
+- seq_fence, the west region above it, up to the lowest AXI pin (y = 96.12 um), beside the cmd_*
+  pins, for the command queue, the pending entries and the sequencer's control.
+
+A cell joins a fence by name (the sequencer's registers and clock gates that the spine placement
+has not fixed) or by reach: a cell without a register's name whose outputs reach only the FIFO's
+registers and res_* joins the FIFO's fence, and one that reaches the sequencer's other registers or
+cmd_ready joins the sequencer's; logic shared with the spine, the tiles or the AXI registers stays
+free. Cells that later stages make (port, repair, clock and hold buffers) join a fence before each
+legalization when they stand in it, connect to its members alone, or stand over a tile next to it
+(flow/scripts/top_fence_procs.tcl, which wraps detailed_placement in every stage from placement to
+the ECO).
+
+Attempts, judged at placement
+-----------------------------
+
+Each row is a placement of the top against the same tile views, timed at SS with ideal clocks by
+the flow's report (3_top_timing.rpt, slack in ps per path group). The reference is the flow without
+fences; a run of it on four threads (variant nof4) equals the eight-thread placement of
+release 1.0 figure for figure, so the thread count is not a cause of what follows.
+
+==========================================  =========  =====  =====  =====  =====
+Path group                                  no fence   swf    swf2   swf3a  swf3
+==========================================  =========  =====  =====  =====  =====
+tile sum to hop register                    462.7      357.5  281.0  -      463.1
+hop register to tile node input             84.8       29.0   35.4   47.7   85.2
+element register to tile lane input         148.2      93.8   109.5  -      148.6
+lane_valid and lane_last broadcast          107.4      -74.7  -127.0 107.0  113.2
+elem_valid input                            71.6       70.9   70.4   68.5   60.7
+reset copies to tiles                       206.6      181.6  179.3  -      215.0
+tile 15 result to result FIFO               493.9      490.9  507.7  -      520.0
+result outputs                              243.4      170.9  248.2  -      211.2
+command inputs                              165.7      156.2  161.5  -      164.5
+WNS                                         +71.6      -74.7  -127.0 +47.7  +60.7
+==========================================  =========  =====  =====  =====  =====
+
+- swf: one L-shaped region (the west region up to the AXI pins and the south strip to x = 36.7 um)
+  built before global placement. The global placer spreads a region's cells over its bounding box
+  (GPL-0015 gave 3,289.7 um2 against 1,330 um2 of the L), so members landed over tile 15 and the
+  legalizer failed on three repair buffers there (DPL-0036); once buffers over a tile next to the
+  fence were adopted, it failed on six cells that straddled the boundary between the L's two boxes
+  (DPL-0008, region check). The rest of the top placed worse: the lane_valid broadcast lost 182 ps
+  and the hop registers' inverters stood about 11 um from their registers.
+- swf2: two one-box regions, still built before global placement. No cell strayed, but the broadcast
+  lost 234 ps and the hop paths 49 ps: with regions, the placer runs a solver for each region and
+  the top-level one places the rest differently.
+- swf3a: the same two regions built after global placement, before the first legalization. The rest
+  of the top placed as without fences, but the hop paths of column 0 lost 37 ps: the scan chains had
+  been stitched by location before the fences moved the members, and hop[15].b[62]'s scan output
+  drove 13.9 fF towards a FIFO register that the legalizer had moved away.
+- swf3, the flow as committed: the fences are built at the end of global placement, each member is
+  moved to the nearest point of its fence and every other cell out of them, and only then are the
+  chains stitched, the ports buffered and the cells legalized. 785 members moved in and 247 other
+  cells out, the legalizer moved a cell 0.4 um on average and 25.6 um at most, and 3,592 members lay
+  inside their fences and none outside. Every path group is within 11 ps of the placement without
+  fences; elem_valid into lane_last, a north-edge input, is the worst, 10.9 ps down.
+
+Not done here: a project check that reads the fences from the routed database; the legalizer's own
+region check (DPL-0008, which stops the stage) and the placement report's fence_members_outside
+stand in for it.
