@@ -200,16 +200,18 @@ proc vru_fence_count {} {
   return [list $inside $outside [expr {$area / double($units * $units)}]]
 }
 
-# Adopt before every legalization
+# Adopt before every legalization, and let the legalizer move a cell
+# around a fence: the default 27 um left a hold buffer of the clock tree
+# stage without a site (DPL-0036)
 if {[info commands ::vru_fence_detailed_placement] eq ""} {
   rename ::detailed_placement ::vru_fence_detailed_placement
   proc ::detailed_placement {args} {
-    set added 0
-    if {![info exists ::vru_fence_adopt_off]} {
-      set added [vru_fence_adopt]
-    }
+    set added [vru_fence_adopt]
     if {$added > 0} {
       puts "Fence: $added new cells joined the fences' groups"
+    }
+    if {"-max_displacement" ni $args} {
+      lappend args -max_displacement {110 60}
     }
     uplevel 1 [list ::vru_fence_detailed_placement {*}$args]
   }
