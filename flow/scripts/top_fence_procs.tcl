@@ -200,6 +200,35 @@ proc vru_fence_count {} {
   return [list $inside $outside [expr {$area / double($units * $units)}]]
 }
 
+# Release firm cells that a resize made overlap a firm neighbour
+proc vru_release_overlapping_firm {} {
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set released 0
+  dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    for {set index 1} {$index < [llength $cells]} {incr index} {
+      lassign [lindex $cells [expr {$index - 1}]] left_x1 left_x2 left
+      lassign [lindex $cells $index] right_x1 right_x2 right
+      if {$right_x1 < $left_x2} {
+        foreach inst [list $left $right] {
+          if {[$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+            incr released
+          }
+        }
+      }
+    }
+  }
+  return $released
+}
+
 # Adopt before every legalization, and let the legalizer move a cell
 # around a fence: the default 27 um left a hold buffer of the clock tree
 # stage without a site (DPL-0036)
@@ -209,6 +238,10 @@ if {[info commands ::vru_fence_detailed_placement] eq ""} {
     set added [vru_fence_adopt]
     if {$added > 0} {
       puts "Fence: $added new cells joined the fences' groups"
+    }
+    set released [vru_release_overlapping_firm]
+    if {$released > 0} {
+      puts "Fence: released $released firm cells that overlap a resized neighbour"
     }
     if {"-max_displacement" ni $args} {
       lappend args -max_displacement {110 60}
