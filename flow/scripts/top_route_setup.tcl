@@ -14,6 +14,18 @@ if {[info exists ::env(TOP_LAYER_RC)] && $::env(TOP_LAYER_RC) ne ""} {
 # only M7 is free.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
 
+# Take the clock tree's non-default rules off. With the fences, global
+# route could not clear the overflow of the double-spaced clock nets in 30
+# iterations and stopped with GRT-0183 (runs/top-fence-1.rst)
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Took the non-default rule off $ndr_nets nets"
+
 # Let the legalizer move the spine registers from here on. Repair on the
 # global route may size one up beyond the sites left free beside it, and a
 # firm register then overlaps its neighbour (DPL-0033).
