@@ -374,14 +374,15 @@ wide.
 
 Two fences keep the sequencer between its pins. The result FIFO, with its output register, is
 placed in the south-west corner: from the west edge along the south strip under column 0 to
-x = 50.436 um, and up to y = 14.58 um, two rows below column 0's hop registers. It lies between the
+x = 71.334 um, and up to y = 14.58 um, two rows below column 0's hop registers. It lies between the
 res_* pins at the south end of the west edge and tile 15's node_sum pins, from which it is written.
 The command queue, the pending entries and the sequencer's control are placed in the west region
 above it, up to the lowest AXI pin (y = 96.12 um), beside the cmd_* pins. The AXI registers stay
 free above that, beside their pins. Both fences are exclusive, so the hop registers of column 0, the
 east-west tree routes' repeaters and the rest of the top's logic stay outside them. A cell joins a
 fence by its register's name, or when its outputs reach only that fence's registers and ports
-(flow/scripts/top_fence.tcl). The FIFO's corner is sized from the FIFO's area at 50% utilization.
+(flow/scripts/top_fence.tcl). The FIFO's corner is sized from the FIFO's synthesized area at 35%
+utilization.
 
 The fences are built after global placement. Global placement spreads a region's cells over the
 region's bounding box and placed the rest of the top worse with regions present, so the members

@@ -60,12 +60,60 @@ WNS                                         +71.6      -74.7  -127.0 +47.7  +60.
   of the top placed as without fences, but the hop paths of column 0 lost 37 ps: the scan chains had
   been stitched by location before the fences moved the members, and hop[15].b[62]'s scan output
   drove 13.9 fF towards a FIFO register that the legalizer had moved away.
-- swf3, the flow as committed: the fences are built at the end of global placement, each member is
-  moved to the nearest point of its fence and every other cell out of them, and only then are the
-  chains stitched, the ports buffered and the cells legalized. 785 members moved in and 247 other
+- swf3: the fences are built at the end of global placement, each member is moved to the nearest
+  point of its fence and every other cell out of them, and only then are the chains stitched, the
+  ports buffered and the cells legalized. The FIFO's corner held its synthesized area at 50%. 785 members moved in and 247 other
   cells out, the legalizer moved a cell 0.4 um on average and 25.6 um at most, and 3,592 members lay
   inside their fences and none outside. Every path group is within 11 ps of the placement without
   fences; elem_valid into lane_last, a north-edge input, is the worst, 10.9 ps down.
+
+Routing at 50%
+--------------
+
+The swf3 flow, with the FIFO's corner at 50% (to x = 50.436 um), ran through the clock tree and
+global route in a full build of commit 412228d. Global route ended without overflow after four
+extra iterations, as release 1.0's did, and its repair left setup at +10.9 ps and hold at +10.2 ps.
+The clock tree's hold repair put 1,852 hold buffers in the fences (1,113 in the sequencer's, 739
+in the FIFO's). Measured on the global route's database, by cell centre:
+
+==================================  ==============  ==============
+Area                                Cell area       Pins per um2
+==================================  ==============  ==============
+FIFO corner (to x = 50.436 um)      64.6%           22.3
+sequencer fence (west region)       53.2%           17.4
+north strip (element registers)     30.7%           13.2
+middle channel                      24.7%           7.4
+==================================  ==============  ==============
+
+Detailed routing did not converge:
+
+::
+
+    release 1.0   [INFO DRT-0199]   Number of violations = 7572.   1515.   913.   70.   9.
+    412228d       [INFO DRT-0199]   Number of violations = 3985.   3034.  2094.  1768.
+                  Completing 90% with 1730 violations.   (5th iteration, 66 minutes in)
+
+The third iteration took 14 minutes for 33 minutes of processor time, so a few workers carried the
+run, and the count stalled near 1,730. The run was stopped. The corner is the likely cause: its
+pin density is 69% above the north strip's, the densest region outside the fences. The router's
+markers were not located, since the run stopped before it wrote them. The flow now sizes the corner
+at 35% (TOP_FENCE_UTILIZATION), to x = 71.334 um, 2 um short of tile 15's east edge.
+
+Routing at 35%
+--------------
+
+With the corner sized at 35% (to x = 71.334 um) the flow stopped twice before detailed routing:
+
+- The clock tree stage's legalizer found no site for one hold buffer (hold7127) within its default
+  reach of 500 sites and 100 rows (DPL-0036). Every legalization now may move a cell 110 um
+  sideways and 60 um up or down; the stage's largest move was then 44.3 um.
+- The same stage's repair sized hop[15].b[54] up to SDFHx4, which then overlapped its fixed
+  neighbour under column 0 (DPL-0033). Firm registers that overlap a resized neighbour are now
+  released to the legalizer first, as the global route stage releases every firm register.
+- Global route ran 30 extra iterations without clearing its overflow, took the non-default rule
+  off clknet_0_clk, and stopped with GRT-0183 (heap underflow) on delaynet_50_clk. The same
+  database, with the rules taken off every clock net, routed with no overflow after four extra
+  iterations. The flow now takes the clock tree's non-default rules off before global route.
 
 Not done here: a project check that reads the fences from the routed database; the legalizer's own
 region check (DPL-0008, which stops the stage) and the placement report's fence_members_outside

@@ -18,6 +18,7 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Shape Types/Routing/*" visible true
 gui::set_display_controls "Shape Types/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Misc/Regions" visible true
 select -type Inst -name "u_spine.*" -highlight 0
 select -type Inst -name "u_sequencer.*" -highlight 2
 select -type Inst -name "clkbuf*" -highlight 1

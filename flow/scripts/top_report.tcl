@@ -92,6 +92,7 @@ if {[info exists ::env(TOP_PICTURE)] && [ord::openroad_gui_compiled]} {
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Misc/Regions" visible true
   select -type Inst -name "u_spine.element_port*" -highlight 0
   select -type Inst -name "u_spine.hop*" -highlight 1
   select -type Inst -name "u_sequencer.*" -highlight 2
