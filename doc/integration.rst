@@ -452,10 +452,11 @@ not measure them.
        detailed routing do not foresee it exactly.
      - 17.5 ps early at SS
      - eco-checks-2
-   * - The sequencer and the result FIFO lie partly in the south strip under column 0, outside the
-       west region, which is not fenced.
-     - not fenced
-     - top-place-2
+   * - In release 1.0 the sequencer and the result FIFO lie partly in the south strip under column
+       0, outside the west region. The flow after it fences them (commit 085fab8), with the FIFO in
+       the south-west corner.
+     - fenced after release 1.0
+     - top-fence-1
    * - The top's DRC ran on the share of windows that sign-off samples, and the other windows were
        not checked.
      - sampled windows only

@@ -74,6 +74,15 @@ top T2 tile tree      extracted (flow)  +13.8     -         -30.7     -         
 top T4 repeaters      clock tree        +6.9      -         -9.9      -           -      -         tile-clock-1
 top T4 repeaters      global route      -2.4      -         -2.8      0           -      -         tile-clock-1
 top T4 repeaters      extracted (flow)  +3.7      -         -13.3     -           -      -         tile-clock-1
+top F1 fence 50%      placement         +60.7     0         -         -           -      2,246     top-fence-1
+top F1 fence 50%      global route      +10.9     -         +10.2     0           -      -         top-fence-1
+top F1 fence 50%      detailed route    -         -         -         -           1,730  -         top-fence-1
+top F2 fence 35%      placement         +60.4     0         -         -           -      2,247     top-fence-1
+top F2 fence 35%      clock tree        +11.9     -         -3.3      -           -      -         top-fence-1
+top F2 fence 35%      global route      +9.1      -         +6.7      0           -      -         top-fence-1
+top F2 fence 35%      detailed route    -         -         -         -           0      -         top-fence-1
+top F2 ECO            extracted (flow)  +5.5      0         +7.0      -           0      -         top-fence-1
+top F2 ECO            sign-off, full    +5.5      0         +7.0      -           0      3,627     top-fence-1
 ====================  ================  ========  ========  ========  ==========  =====  ========  ========================
 
 The bench and mutant runs are in function-1 to function-3, the lane count in lanes-1, the tile's
@@ -88,4 +97,6 @@ both levels, and the clock estimates before detailed routing are examined in clo
 The row top R3 rebuilt is a build of commit 859c13f in an empty cache, whose sign-off and checks
 equal release-build-3's; tile-budgets-1 measures on it why the tile budgets are missed. The rows
 T1, T2 and T4 give the tiles a clock tree of their own (tile-clock-1); the extracted rows are the
-ECO's view before its changes, and the runs went no further. The flow was set back to R3's.
+ECO's view before its changes, and the runs went no further. The flow was set back to R3's. The rows F1
+and F2 fence the sequencer and the result FIFO (top-fence-1): F1, with the FIFO's corner at 50%,
+was stopped in detailed routing, and F2, at 35%, is the flow of commit 085fab8 through sign-off.

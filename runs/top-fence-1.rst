@@ -115,6 +115,63 @@ With the corner sized at 35% (to x = 71.334 um) the flow stopped twice before de
   database, with the rules taken off every clock net, routed with no overflow after four extra
   iterations. The flow now takes the clock tree's non-default rules off before global route.
 
+The build at 35%
+----------------
+
+The flow of commit 085fab8 (pictures as af0819c) then ran from the clock tree through sign-off in
+the build cache, at eight threads a stage, twelve for detailed routing and fourteen for the ECO's
+routes:
+
+- clock tree: setup +11.9 ps, hold -3.3 ps; 2,203 new cells joined the fences, most of them hold
+  buffers on the paths into the sequencer;
+- global route: no overflow after four extra iterations, setup +9.1 ps, hold +6.7 ps; the FIFO's
+  corner at 49.4% of its area and 17.9 pins per um2, the sequencer's fence at 53.7% and 17.7;
+- detailed route: 0 violations after 15 iterations in 27.9 minutes (7,563, 1,659, 1,388, 391, 283,
+  185, 172, 169, 143, 93, 87, 32, 30, 0);
+- ECO: before it setup -9.1 ps at SS and hold -8.1 ps at FF; round 1 chose 553 hold buffers
+  (most at the FIFO's entries, written from tile 15), 206 slew buffers and 17 data-path and 4
+  clock swaps, round 2 three data-path swaps; after it setup +1.0 ps and hold +7.0 ps;
+- final report on each corner's own extraction: setup +5.5 ps at SS, hold +7.0 ps at FF.
+
+The first sign-off run of the build (with --record, which renewed runs/signoff.csv: wire length
++5.6%, cell area 3,627.2 um2) failed only its rebuilt check, because views/lib/vru_top_*.lib still
+held release 1.0's timing. With the views renewed from build/handoff, a second run (signoff run
+signoff/vru_top.toml, out build/signoff/vru_top-2) gave:
+
+::
+
+    SIGNOFF PASS vru_top: 31 passed; not applicable: frozen, antenna, faults
+    setup/func/SS   0.005468 ns  u_spine.hop[10].b[54]$_DFF_P_/QN to u_tile_10/node_b[54]
+    hold/func/FF    0.006959 ns  u_sequencer.u_result_fifo.storage[0].data[26]$_DFF_P_/QN to
+                                 u_sequencer.u_result_fifo.out_data[58]$_DFF_P_/SI
+    slew/func/SS    0 pins over; worst place2979/A 0.3097 ns (at most 0.32)
+    drop/VDD 1.4253 %, drop/VSS 1.5517 % (at most 2)
+
+The tile's sign-off in the same make run gave SIGNOFF PASS (28 checks) with its figures unchanged.
+The project's checks (make checks) passed but for the two listed misses. Flat timing passes:
+func SS setup +3.7 ps and hold +17.4 ps, func FF setup +168.6 ps and hold +6.4 ps, shift alike.
+The view is more than 5 ps kinder than flat on four classes: lane inputs' hold at SS 5.2 ps
+(u_tile_15/lane_valid), lane sums' hold at SS 6.8 ps and setup at FF 10.6 ps, port-fed scan
+inputs' hold 13.5 ps at SS. The budgets are missed as before: node_a arrives up to 310.1 ps after
+the tile's clock at SS against 100 ps, and the lane sums are required up to 108.5 ps after it
+against 0.
+
+The clock estimate before detailed routing came closer to the routed clock. Mean arrival at SS in
+ps, from the flow's reports at global route and after the ECO:
+
+==========================  =========  =========  =========  =========
+Stage                       top        tiles      sequencer  reg_clk
+==========================  =========  =========  =========  =========
+global route                609.1      602.0      589.5      598.1
+routed, after the ECO       590.4      574.6      581.2      580.0
+==========================  =========  =========  =========  =========
+
+Global route is now 18.7 ps late on the top's registers, where clock-diagnosis-1 found about 58 ps,
+and it puts reg_clk within 0.6 ps of its routed offset against the top's registers. The tiles
+(-7.1 ps at global route, -15.8 ps routed) and the sequencer (-19.6 and -9.2 ps) are still 8 to
+10 ps off. The clock nets lost their double spacing before global route in this build, which is
+the likeliest cause of the change, but no run separated it from the fences.
+
 Not done here: a project check that reads the fences from the routed database; the legalizer's own
 region check (DPL-0008, which stops the stage) and the placement report's fence_members_outside
 stand in for it.

@@ -18,6 +18,12 @@ and shift at SS and FF on the same databases, and signoff/pending is empty. The 
 its checksums and the open items are in doc/release.rst. The open items, which sign-off does not
 measure, are listed under Status below.
 
+Since release 1.0 the top's flow fences the sequencer and the result FIFO (runs/top-fence-1.rst).
+A build of that flow (commit 085fab8, hand-off views renewed from it) gave SIGNOFF PASS on the tile
+(28 checks) and on the top (31 checks), with setup +5.5 ps at SS and hold +7.0 ps at FF, and its
+flat timing passes in func and shift at SS and FF. It was not built from an empty cache: the tile
+and the top's synthesis and floorplan came from the cache of a rebuild of commit 859c13f.
+
 RTL freeze is declared. The RTL and the outline of both levels (doc/plan.rst, sections Floorplan and
 RTL freeze) are frozen from commit d475249 on, and a later RTL change needs a reason from a report,
 a review or a failing test. Line and branch coverage runs in CI from the freeze on.
@@ -42,20 +48,20 @@ a review or a failing test. Line and branch coverage runs in CI from the freeze 
 | Tile scan chains | every flip-flop on a chain that shifts | 4 chains of 317 and 318, clean | release-build-3 | 7cbd085 |
 | Control outputs after reset | known | known after both resets | release-build-3 | 7cbd085 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks | release-build-3 | 7cbd085 |
-| Tile view against the flat netlist | no kinder than flat, within 5 ps | within 5 ps on all classes but three: lane sums' hold 7.8 ps at SS and setup 10.3 ps at FF, port-fed scan inputs 11.9 ps (open) | release-build-3 | 7cbd085 |
-| Top setup / hold, extracted, through the tile's views | met at SS / FF | +5.7 ps at SS, +2.5 ps at FF | release-build-3 | 7cbd085 |
-| Top ECO | mends the routed top | 353 buffers routed (0 router markers), 31 swaps | release-build-3, top-eco-3 | 7cbd085 |
-| Top slew at SS | at most 320 ps | 273.4 ps at worst | release-build-3 | 7cbd085 |
-| Top port skew | within 44.45 ps of the mean | 38.5 ps | release-build-3 | 7cbd085 |
-| Top DRC and LVS | no marker beyond a stock block's | 0 (183 of 912 windows) and 0 | release-build-3 | 7cbd085 |
-| Top router markers, ECO route included | none | 0 | release-build-3 | 7cbd085 |
-| Top static IR drop | 2% (share of 3%) | 1.45% (VDD) and 1.73% (VSS); the tile's 0.29% | release-build-3 | 7cbd085 |
+| Tile view against the flat netlist | no kinder than flat, within 5 ps | within 5 ps on all classes but four: lane inputs' hold 5.2 ps and lane sums' hold 6.8 ps at SS, lane sums' setup 10.6 ps at FF, port-fed scan inputs 13.5 ps (open) | top-fence-1 | 085fab8 |
+| Top setup / hold, extracted, through the tile's views | met at SS / FF | +5.5 ps at SS, +7.0 ps at FF | top-fence-1 | 085fab8 |
+| Top ECO | mends the routed top | 759 buffers routed (553 hold, 206 slew; 0 router markers), 24 swaps | top-fence-1 | 085fab8 |
+| Top slew at SS | at most 320 ps | 309.7 ps at worst | top-fence-1 | 085fab8 |
+| Top port skew | within 44.45 ps of the mean | 30.5 ps | top-fence-1 | 085fab8 |
+| Top DRC and LVS | no marker beyond a stock block's | 0 (183 of 912 windows) and 0 | top-fence-1 | 085fab8 |
+| Top router markers, ECO route included | none | 0 | top-fence-1 | 085fab8 |
+| Top static IR drop | 2% (share of 3%) | 1.43% (VDD) and 1.55% (VSS); the tile's 0.29% | top-fence-1 | 085fab8 |
 | Top die area | at most 86,196 um2 | 86,195.4 um2 | release-build-3 | 7cbd085 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | release-build-3 | 7cbd085 |
-| Top scan chains | every flip-flop on a chain that shifts | 9 chains, longest 3,156 flip-flops, shift clean | release-build-3 | 7cbd085 |
-| Flat timing of both levels | met at SS / FF | setup +3.4 ps at SS, hold +2.5 ps at FF, func and shift | release-build-3 | 7cbd085 |
-| Tile budgets on the routed top | met | missed: node inputs up to 323 ps against 100 ps, sums required up to 109.6 ps at SS and 66.8 ps at FF after the tile's clock against 0 (open) | release-build-3 | 7cbd085 |
-| Clock arrival, tiles against the top's registers | balanced | tiles 17.5 ps early on the routed top | eco-checks-2 | e966ce6 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (release 1.0: with the release bars, release-build-3) | top-fence-1 | 085fab8 |
+| Top scan chains | every flip-flop on a chain that shifts | 9 chains, longest 3,165 flip-flops, shift clean | top-fence-1 | 085fab8 |
+| Flat timing of both levels | met at SS / FF | setup +3.7 ps at SS, hold +6.4 ps at FF, func and shift | top-fence-1 | 085fab8 |
+| Tile budgets on the routed top | met | missed: node inputs up to 310 ps against 100 ps, sums required up to 108.5 ps at SS and 63.6 ps at FF after the tile's clock against 0 (open) | top-fence-1 | 085fab8 |
+| Clock arrival, tiles against the top's registers | balanced | tiles 15.8 ps early on the routed top | top-fence-1 | 085fab8 |
 | Channels between tiles | at most 10 um | 7.25 um between columns, 7.68 um between rows | release-build-3 | 7cbd085 |
 | M6 tracks kept free | one third | 33.3%, in full-width bands | top-place-2 | b12e8f2 |
 | Planned size at 16 lanes | about 396,000 cells (estimate) | corrected to 305,995 placed, 271,208 logic cells (doc/plan.rst) | signoff-tile-4, signoff-top-6 | 9d0a904 |
@@ -80,12 +86,14 @@ clean build gave SIGNOFF PASS with the release bars on both levels in one run.
 
 Open. Sign-off measures none of these, and signoff/pending is empty:
 
-- The tile's view stays within 5 ps of the flat netlist on every class of boundary path but three:
-  the lane sums' hold at SS (7.8 ps) and setup at FF (10.3 ps, with 583 ps of slack), and the scan
-  inputs fed from the unit's ports (11.9 ps), whose port budgets count from different registers in
-  the two runs (release-build-3). `make view-correlation` fails on them.
-- The top does not meet the tile's port budgets (make tile-budgets). The node inputs arrive about
-  240 to 323 ps after the tile's clock against a budget of 100 ps, and the tile's first node stage
+- The tile's view stays within 5 ps of the flat netlist on every class of boundary path but four:
+  the lane inputs' hold at SS (5.2 ps, new with the fenced top), the lane sums' hold at SS (6.8 ps)
+  and setup at FF (10.6 ps, with 589 ps of slack), and the scan inputs fed from the unit's ports
+  (13.5 ps), whose port budgets count from different registers in the two runs (top-fence-1;
+  release-build-3 had three classes at 7.8, 10.3 and 11.9 ps). `make view-correlation` fails on
+  them.
+- The top does not meet the tile's port budgets (make tile-budgets). The node inputs arrive up to
+  310 ps after the tile's clock against a budget of 100 ps (top-fence-1; 323 ps in release 1.0), and the tile's first node stage
   takes about 600 ps of the 862 that remain, so raising the budget would fail the tile. A budget
   pair of 100 and 0 ps is a window of 100 ps, where the top's median pin needs about 120 ps (the
   spine register's clock-to-output at SS against FF, the derate on both clock paths, the hold
@@ -106,9 +114,13 @@ Open. Sign-off measures none of these, and signoff/pending is empty:
   chooses. With repeaters at most 35 um apart the routed tiles stayed within 16.9 ps of each other
   but came 14.9 ps after the top's registers, and the ECO chose 1,046 hold buffers. The tree was
   taken out of the flow again (e8a9cc2).
-- The sequencer's result FIFO and pending entries lie largely in the south strip under column 0,
-  outside the 11.664 um west region, which is not fenced (doc/plan.rst, Floorplan). A fenced
-  south-west region was not built.
+- The sequencer and the result FIFO are now fenced (doc/plan.rst, Floorplan; runs/top-fence-1.rst):
+  the FIFO in the south-west corner under column 0, the rest of the sequencer in the west region.
+  Release 1.0's layout has no fences. The FIFO's corner is sized at 35% of its synthesized area;
+  at 50% the corner stalled detailed routing. The flow now also takes the clock tree's
+  non-default rules off before global route, which global route needed with the fences, and
+  global route's clock estimate came within 18.7 ps of the routed clock (about 58 ps before). No
+  run separated the two effects.
 - The ECO's hold buffers at the command entries (171 of 222) serve the port margin of paths from
   cmd_*; the ECO reads its constraints before extraction, so its reference register for the port
   budgets rests on estimated wires.
