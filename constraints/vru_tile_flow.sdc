@@ -27,22 +27,22 @@ set outside [at_mean_arrival clk]
 
 # Lane beat from the element port registers beside the north pins
 set beat_inputs [get_ports {lane_data[*] lane_active}]
-set_input_delay {*}$outside -max 100 $beat_inputs
-set_input_delay {*}$outside -min 0 $beat_inputs
+set_input_delay {*}$outside -max 150 $beat_inputs
+set_input_delay {*}$outside -min -20 $beat_inputs
 
 # Beat valid and last, broadcast across the die
 set broadcast_inputs [get_ports {lane_valid lane_last}]
-set_input_delay {*}$outside -max 400 $broadcast_inputs
-set_input_delay {*}$outside -min 0 $broadcast_inputs
+set_input_delay {*}$outside -max 500 $broadcast_inputs
+set_input_delay {*}$outside -min -20 $broadcast_inputs
 
 # Node operands from the hop register beside the south pins
 set node_inputs [get_ports {node_valid node_a[*] node_b[*] node_flags[*]}]
-set_input_delay {*}$outside -max 100 $node_inputs
-set_input_delay {*}$outside -min 0 $node_inputs
+set_input_delay {*}$outside -max 140 $node_inputs
+set_input_delay {*}$outside -min -20 $node_inputs
 
 # Reset from the reset register beside the tile
-set_input_delay {*}$outside -max 100 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max 250 [get_ports rst_n]
+set_input_delay {*}$outside -min -20 [get_ports rst_n]
 
 # Scan enable, broadcast across the die, and scan inputs
 set_input_delay {*}$outside -max 400 [get_ports scan_en]
@@ -53,7 +53,7 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 # Lane and node sums to hop registers up to three tile columns away
 set sum_outputs [get_ports {lane_sum_valid lane_sum[*] lane_sum_flags[*] node_sum_valid node_sum[*] node_sum_flags[*]}]
 set_output_delay {*}$outside -max 450 $sum_outputs
-set_output_delay {*}$outside -min 0 $sum_outputs
+set_output_delay {*}$outside -min -50 $sum_outputs
 
 # Scan outputs to the next tile's scan inputs
 set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]

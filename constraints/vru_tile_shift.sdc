@@ -26,9 +26,18 @@ set_max_fanout 24 [current_design]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every input and output against the tester
+# Every input and output against the tester, with the same earliest
+# times as in func
 set data_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 2000 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+set_input_delay {*}$outside -min -20 $data_inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -min -50 [all_outputs]
+
+# Scan links between tiles pass a lockup latch of the top, open from the
+# falling edge, so a scan input arrives after half the period and a scan
+# output is taken before it
+set_input_delay {*}$outside -max 5500 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 5500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

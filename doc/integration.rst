@@ -319,23 +319,27 @@ In func mode clk has a period of 889 ps and reg_clk 1,778 ps. In shift mode both
 
 For reference, the tile's flow constraints (constraints/vru_tile_flow.sdc) set these budgets on clk
 at 889 ps, counted from the mean clock arrival at the tile's registers, with the same drive, load and
-derate:
+derate. An input arrives between its earliest and latest budget after that edge; an output is valid
+no later than the period less its latest budget, and holds until its earliest budget has passed.
 
-======================================  ===  ===========  ===================================
-Tile ports                              Dir  Budget (ps)  Reason
-======================================  ===  ===========  ===================================
-lane_data, lane_active                  in   100          element port register beside the
-                                                          north pins
-lane_valid, lane_last                   in   400          broadcast across the die
-node_valid, node_a, node_b, node_flags  in   100          hop register beside the south pins
-rst_n                                   in   100          reset register beside the tile
-scan_in                                 in   100          latch or flip-flop before it on the
-                                                          chain
-scan_en                                 in   400          broadcast, setup over 11 cycles
-lane_sum*, node_sum*                    out  450          hop register up to three columns
-                                                          away
-scan_out                                out  450          next tile's scan input
-======================================  ===  ===========  ===================================
+======================================  ===  ===========  =============  ===================================
+Tile ports                              Dir  Latest (ps)  Earliest (ps)  Reason
+======================================  ===  ===========  =============  ===================================
+lane_data, lane_active                  in   150          -20            element port register beside the
+                                                                         north pins
+lane_valid, lane_last                   in   500          -20            broadcast across the die
+node_valid, node_a, node_b, node_flags  in   140          -20            hop register beside the south pins
+rst_n                                   in   250          -20            reset register beside the tile
+scan_in                                 in   100          0              latch or flip-flop before it on the
+                                                                         chain
+scan_en                                 in   400          0              broadcast, setup over 11 cycles
+lane_sum*, node_sum*                    out  450          50             hop register up to three columns
+                                                                         away, clocked with the tile
+scan_out                                out  450          0              next tile's scan input
+======================================  ===  ===========  =============  ===================================
+
+In shift, at 10 ns, scan_in and scan_out have a latest budget of 5.5 ns, since a lockup latch of the
+top that opens at the falling edge passes each link between tiles, and every other port 2 ns.
 
 Scan
 ----

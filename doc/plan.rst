@@ -258,7 +258,14 @@ A flag event in the clk domain is held for two clk cycles so that exactly one re
 into FLAGS. The sequencer uses CTRL.ENABLE as a timed level.
 
 At the top, the tree builder's tree reaches the tile clock pins and the clock gates, balanced with
-the insertion delay of the tile's view. The top's registers that no clock gate drives (about 170)
+the insertion delay of the tile's view. It does not weigh a tile's insertion delay against a clock
+gate's own subtree, which left a tile's element port registers up to 110 ps after the tile's
+registers. After it, each tile clock pin and each clock gate of the spine that is early gets a chain
+of buffers in front of it, until every tile, counted with its mean register latency, and every
+gated group of the spine lie within about half a stage of the latest of them at the slow corner
+(flow/scripts/top_tile_align.tcl). The tiles are aimed 12 ps later than the groups, because
+detailed routing moves them earlier against the hop registers than the placement estimate. The
+top's registers that no clock gate drives (about 170)
 get leaves of their own after it: groups of at most 16 within 40 um squares, each with a leaf
 buffer beside it, fed from the nearest leaf net of that tree through delay stages that bring the
 group within 10 ps of the gated registers' mean arrival at the slow corner. reg_clk is then
@@ -457,20 +464,34 @@ reg_rst_n                           reg_clk  890 ps     as the AXI4-Lite ports
 scan_en, scan_in, scan_out          both     2 ns       shift mode only
 ==================================  =======  =========  =================================================
 
-The tile's budgets are derived from the spine register placement. Each is taken from the mean clock
-arrival at the tile's registers.
+The tile's budgets are derived from the spine register placement. Each is a window, taken from the
+mean clock arrival at the tile's registers: an input arrives no later than its latest budget and no
+earlier than its earliest, and an output is valid no later than the period less its latest budget
+and holds until its earliest budget has passed. The first budgets were 100 ps and 0 ps, a window of
+100 ps, where a spine register's clock-to-output at SS against FF, the derate on both clock paths
+and the hold uncertainty already take about 120 ps (runs/tile-budgets-1.rst).
 
-======================================================  =========================  ===============================================
-Tile ports                                              Budget                     Reason
-======================================================  =========================  ===============================================
-lane_data, lane_active, node_valid, node_a, node_b,     input, about 100 ps        a spine register beside the pin, with 94 ps of
-node_flags, rst_n                                                                  clock-to-output and a short wire
-lane_valid, lane_last                                   input, about 400 ps        registered once beside the elem_valid pin and
-                                                                                   broadcast to all tiles
-lane_sum_valid, lane_sum, lane_sum_flags,               output, about 450 ps       the hop register that takes them can stand
-node_sum_valid, node_sum, node_sum_flags                                           three columns away
-scan_en, scan_in, scan_out                              2 ns                       shift mode only
-======================================================  =========================  ===============================================
+======================================================  ==================  ===================  ===============================================
+Tile ports                                              Latest              Earliest             Reason
+======================================================  ==================  ===================  ===============================================
+lane_data, lane_active                                  input, 150 ps       input, -20 ps        an element port register beside the pin
+node_valid, node_a, node_b, node_flags                  input, 140 ps       input, -20 ps        a hop register beside the pin; the tile's first
+                                                                                                 node stage takes what remains
+lane_valid, lane_last                                   input, 500 ps       input, -20 ps        registered once beside the elem_valid pin and
+                                                                                                 broadcast to all tiles
+rst_n                                                   input, 250 ps       input, -20 ps        a reset copy beside the tile
+lane_sum_valid, lane_sum, lane_sum_flags,               output, 450 ps      output, 50 ps        the hop register that takes them can stand
+node_sum_valid, node_sum, node_sum_flags                                                         three columns away, clocked with the tile
+scan_in, scan_out                                       5.5 ns              0 ps                 shift mode only, through a lockup latch of the
+                                                                                                 top that opens at the falling edge
+scan_en and the other ports in shift                    2 ns                as in func           shift mode only
+======================================================  ==================  ===================  ===============================================
+
+The top's flow times the tiles through views that hold these budgets (flow/budget_tables.py): each
+setup, hold and clock-to-output value of the tile's view is replaced by the budget's where that is
+stricter, so that the top's repair keeps every tile pin inside its window. The scan pins keep the
+tile's own arcs, since their budgets hold in shift. The final report and sign-off time the tiles
+through their own views.
 
 Timing view of the tile
 -----------------------

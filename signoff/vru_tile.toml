@@ -38,25 +38,25 @@ reason = "flops are swapped for scan flops and stitched into four chains after p
 [[timing.port]]
 name = ["lane_data*", "lane_active"]
 modes = ["func"]
-input_ns = [0.0, 0.1]
+input_ns = [-0.02, 0.15]
 
 # Beat valid and last, broadcast across the die
 [[timing.port]]
 name = ["lane_valid", "lane_last"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [-0.02, 0.5]
 
 # Node operands from the hop register beside the south pins
 [[timing.port]]
 name = ["node_valid", "node_a*", "node_b*", "node_flags*"]
 modes = ["func"]
-input_ns = [0.0, 0.1]
+input_ns = [-0.02, 0.14]
 
 # Reset from the reset register copy beside the tile
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.1]
+input_ns = [-0.02, 0.25]
 
 # Scan enable and scan inputs, idle in this mode
 [[timing.port]]
@@ -69,13 +69,26 @@ name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.1]
 
-# Sums and scan outputs to registers up to three tile columns away
+# Sums to hop registers up to three tile columns away, clocked with the tile
 [[timing.port]]
-name = ["lane_sum*", "node_sum*", "scan_out*"]
+name = ["lane_sum*", "node_sum*"]
+modes = ["func"]
+output_ns = [-0.05, 0.45]
+
+# Scan outputs, idle in this mode
+[[timing.port]]
+name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.45]
 
-# Scan shift: every port against the 10 ns tester clock
+# Scan shift: scan links through a lockup latch of the top, open from the
+# falling edge, and every port against the 10 ns tester clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

@@ -6,6 +6,10 @@ source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
+
+# Every tile and every gated group of the spine at the latest of them
+source $::env(TOP_SCRIPTS)/top_tile_align.tcl
+
 source $::env(TOP_SCRIPTS)/top_register_taps.tcl
 build_register_taps clk
 

@@ -29,6 +29,7 @@ STAMPS = $(TOP_WORK)/stamps/$(FLOW_VARIANT)
 # stamps: a variant of its own would write them again while another reads them
 VIEW_STAMPS = $(TOP_WORK)/stamps/views
 VIEWS = $(PROJECT_DIR)/build/vru_tile/views
+BUDGET_VIEWS = $(VIEWS)/budget
 TILE_RESULTS = $(PROJECT_DIR)/build/vru_tile/results/asap7/vru_tile/$(TILE_VARIANT)
 
 # Tile database: the stage that the tile flow wrote last. A later stage left
@@ -70,7 +71,8 @@ all: views place report
 # Tile abstract views
 views: lef libs
 lef: $(VIEWS)/vru_tile.lef
-libs: $(VIEWS)/vru_tile_slow.lib $(VIEWS)/vru_tile_typical.lib $(VIEWS)/vru_tile_fast.lib
+libs: $(VIEWS)/vru_tile_slow.lib $(VIEWS)/vru_tile_typical.lib $(VIEWS)/vru_tile_fast.lib \
+  $(BUDGET_VIEWS)/vru_tile_slow.lib $(BUDGET_VIEWS)/vru_tile_fast.lib
 
 $(VIEW_STAMPS)/lef.sha: FORCE
 	@test -n "$(TILE_ODB)" || { echo "No tile database in $(TILE_RESULTS)"; exit 1; }
@@ -94,6 +96,21 @@ $(VIEWS)/vru_tile_%.lib: $(VIEW_STAMPS)/lib_%.sha
 	  ABSTRACT_CORNER=$* ABSTRACT_LIB=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(OPENROAD) $(SCRIPTS)/abstract_timing.tcl 2>&1 | tee $(VIEWS)/vru_tile_$*.log
 	python3 $(PROJECT_DIR)/flow/liberty_tables.py --model $@.model --tables $@.tables --out $@
+
+# The same views with the tile's port budgets in their arcs, which the top's
+# flow times the tiles through (flow/budget_tables.py). The scan pins keep
+# their own arcs: their budgets hold in shift, at the tester's period.
+$(VIEW_STAMPS)/budget_%.sha: $(VIEWS)/vru_tile_%.lib FORCE
+	$(call update_stamp,$(VIEWS)/vru_tile_$*.lib $(VIEWS)/vru_tile_$*.lib.model $(VIEWS)/vru_tile_$*.lib.tables \
+	  $(VIEWS)/vru_tile_$*.lib.latency $(TILE_SDC) $(PROJECT_DIR)/flow/budget_tables.py $(PROJECT_DIR)/flow/liberty_tables.py \
+	  $(PROJECT_DIR)/checks/tile_budgets.py,true)
+
+$(BUDGET_VIEWS)/vru_tile_%.lib: $(VIEW_STAMPS)/budget_%.sha
+	@mkdir -p $(BUDGET_VIEWS)
+	python3 $(PROJECT_DIR)/flow/budget_tables.py --tables $(VIEWS)/vru_tile_$*.lib.tables \
+	  --latency $(VIEWS)/vru_tile_$*.lib.latency --sdc $(TILE_SDC) --skip 'scan_*' --out $@.tables
+	python3 $(PROJECT_DIR)/flow/liberty_tables.py --model $(VIEWS)/vru_tile_$*.lib.model --tables $@.tables --out $@
+	cp $(VIEWS)/vru_tile_$*.lib.latency $@.latency
 
 # Top synthesis with the tile as a black box
 RTL = $(shell $(call top_values,VERILOG_FILES) | sed 's/^[A-Z_]*: //')
@@ -144,7 +161,7 @@ PLACE_SETTINGS = PRE_GLOBAL_PLACE_SKIP_IO_TCL PRE_GLOBAL_PLACE_TCL POST_GLOBAL_P
   PRE_DETAIL_PLACE_TCL DETAIL_PLACEMENT_ARGS POST_DETAIL_PLACE_TCL TOP_FENCE_UTILIZATION GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN ADDITIONAL_LIBS
 
 $(STAMPS)/place.sha: $(TOP_RESULTS)/2_floorplan.odb FORCE
-	$(call update_stamp,$(TOP_RESULTS)/2_floorplan.odb $(VIEWS)/vru_tile_slow.lib \
+	$(call update_stamp,$(TOP_RESULTS)/2_floorplan.odb $(VIEWS)/vru_tile_slow.lib $(BUDGET_VIEWS)/vru_tile_slow.lib \
 	  $(addprefix $(SCRIPTS)/,top_spine.tcl top_fence.tcl top_fence_procs.tcl top_scan_enable_keep.tcl top_scan_enable_buffer.tcl scan_procs.tcl top_scan_stitch.tcl top_place_report.tcl), \
 	  $(call top_values,$(PLACE_SETTINGS)))
 
@@ -159,18 +176,18 @@ $(STAMPS)/report.sha: $(TOP_RESULTS)/3_place.odb FORCE
 report: $(TOP_REPORTS)/3_top_timing.rpt
 $(TOP_REPORTS)/3_top_timing.rpt: $(STAMPS)/report.sha
 	QT_QPA_PLATFORM=offscreen TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_REPORTS=$(TOP_REPORTS) \
-	  TOP_LIBS="$(slow_LIBS) $(VIEWS)/vru_tile_slow.lib" TOP_LEFS="$(KIT_LEFS) $(VIEWS)/vru_tile.lef" \
+	  TOP_LIBS="$(slow_LIBS) $(BUDGET_VIEWS)/vru_tile_slow.lib" TOP_LEFS="$(KIT_LEFS) $(VIEWS)/vru_tile.lef" \
 	  TOP_SDC=$(PROJECT_DIR)/constraints/vru_top_flow.sdc TOP_PICTURE=$(TOP_WORK)/vru_top_placed.png \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_init -threads $(NUM_CORES) -gui -exit $(SCRIPTS)/top_report.tcl 2>&1 | tee $(TOP_LOGS)/3_top_report.log
 
 # Clock tree and timing repair at both corners
-CTS_SETTINGS = TOP_LAYER_RC PRE_CTS_TCL CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL TOP_FLOW_SDC SLOW_LIB_FILES FAST_LIB_FILES TILE_LATENCY
+CTS_SETTINGS = TOP_LAYER_RC TILE_ALIGN_AIM PRE_CTS_TCL CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL TOP_FLOW_SDC SLOW_LIB_FILES FAST_LIB_FILES TILE_LATENCY
 
-$(STAMPS)/cts.sha: $(TOP_RESULTS)/3_place.odb $(VIEWS)/vru_tile_fast.lib FORCE
-	$(call update_stamp,$(TOP_RESULTS)/3_place.odb $(VIEWS)/vru_tile_slow.lib $(VIEWS)/vru_tile_fast.lib \
+$(STAMPS)/cts.sha: $(TOP_RESULTS)/3_place.odb $(BUDGET_VIEWS)/vru_tile_fast.lib FORCE
+	$(call update_stamp,$(TOP_RESULTS)/3_place.odb $(BUDGET_VIEWS)/vru_tile_slow.lib $(BUDGET_VIEWS)/vru_tile_fast.lib \
 	  $(VIEWS)/vru_tile_slow.lib.latency $(PROJECT_DIR)/constraints/vru_top_flow.sdc \
-	  $(addprefix $(SCRIPTS)/,top_cts_wires.tcl top_fence_procs.tcl top_cts_repair.tcl top_register_taps.tcl top_clock_balance.tcl \
+	  $(addprefix $(SCRIPTS)/,top_cts_wires.tcl top_fence_procs.tcl top_cts_repair.tcl top_tile_align.tcl top_register_taps.tcl top_clock_balance.tcl \
 	  top_clock_report.tcl top_clock_tree.tcl),$(call top_values,$(CTS_SETTINGS)))
 
 cts: $(TOP_RESULTS)/4_cts.odb
@@ -211,6 +228,7 @@ ECO_SETTINGS = ECO_HOLD_MARGIN ECO_ROUND2_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_H
 
 $(STAMPS)/eco.sha: $(TOP_RESULTS)/5_3_fillcell.odb FORCE
 	$(call update_stamp,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.sdc $(PROJECT_DIR)/constraints/vru_top_flow.sdc \
+	  $(BUDGET_VIEWS)/vru_tile_slow.lib $(BUDGET_VIEWS)/vru_tile_fast.lib \
 	  $(addprefix $(SCRIPTS)/,top_eco.tcl top_eco_apply.tcl top_eco_place.tcl top_net_names.tcl top_route_setup.tcl top_fence_procs.tcl), \
   $(call top_values,$(ECO_SETTINGS)); echo threads $(ECO_CORES))
 
@@ -223,7 +241,8 @@ $(TOP_RESULTS)/5_route.odb: $(STAMPS)/eco.sha
 
 # Metal fill and the final report on extracted parasitics
 $(STAMPS)/final.sha: $(TOP_RESULTS)/5_route.odb FORCE
-	$(call update_stamp,$(TOP_RESULTS)/5_route.odb $(addprefix $(SCRIPTS)/,top_pre_final.tcl top_power_rc.tcl top_net_names.tcl top_final_report.tcl top_clock_report.tcl top_clock_tree.tcl), \
+	$(call update_stamp,$(TOP_RESULTS)/5_route.odb $(VIEWS)/vru_tile_slow.lib $(VIEWS)/vru_tile_fast.lib \
+	  $(addprefix $(SCRIPTS)/,top_pre_final.tcl top_power_rc.tcl top_net_names.tcl top_final_report.tcl top_clock_report.tcl top_clock_tree.tcl), \
 	  $(call top_values,PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL))
 
 final: $(TOP_RESULTS)/6_final.odb

@@ -23,7 +23,12 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/vru_top_flow.sdc
 export TILE_VIEWS ?= $(PROJECT_DIR)/build/vru_tile/views
 export SYNTH_BLACKBOXES = vru_tile
 export ADDITIONAL_LEFS += $(TILE_VIEWS)/vru_tile.lef
-export ADDITIONAL_LIBS += $(TILE_VIEWS)/vru_tile_slow.lib
+# The flow times the tiles through views that hold the tile's port budgets
+# (flow/budget_tables.py), so that its repair keeps every tile pin inside
+# its budget. The final report times them through the tile's own views, as
+# sign-off does.
+export TILE_BUDGET_VIEWS = $(TILE_VIEWS)/budget
+export ADDITIONAL_LIBS += $(TILE_BUDGET_VIEWS)/vru_tile_slow.lib
 
 # Synthesis at the slow corner, mapped for delay, as for the tile
 export CORNER = WC
@@ -79,10 +84,16 @@ export TOP_FENCE_UTILIZATION = 0.35
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Timing at the slow and the fast corner from the clock tree on, each with
-# the tile's view of that corner. The stages before the tree time the slow
-# corner alone. The ECO stage after detailed routing runs as the goal run.
+# the tile's budget view of that corner, and the final report with the
+# tile's own views. The stages before the tree time the slow corner alone.
+# The ECO stage after detailed routing runs as the goal run.
+ifneq ($(filter do-6_%,$(MAKECMDGOALS)),)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/vru_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/vru_tile_fast.lib
+else
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_BUDGET_VIEWS)/vru_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_BUDGET_VIEWS)/vru_tile_fast.lib
+endif
 ifneq ($(filter do-4_% do-5_% do-6_% run,$(MAKECMDGOALS)),)
 export CORNERS = slow fast
 export SETUP_SLACK_MARGIN = 10
@@ -105,6 +116,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_repair.tcl
 export TOP_FLOW_SDC = $(PROJECT_DIR)/constraints/vru_top_flow.sdc
 export TILE_LATENCY = $(TILE_VIEWS)/vru_tile_slow.lib.latency
+# The tiles and the spine's gated groups are brought to the latest of them
+# after the tree is built (flow/scripts/top_tile_align.tcl), the tiles aimed
+# this much later: detailed routing moved the tiles 19 ps earlier against
+# the hop registers than the placement estimate had them (top-fence-1).
+export TILE_ALIGN_AIM = 12
 
 # Global route, with the tree and slack report on its parasitics
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route_setup.tcl
