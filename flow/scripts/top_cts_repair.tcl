@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
 
-# Every tile and every gated group of the spine at the latest of them
+# Every tile and every gated group on clk at the latest of them
 source $::env(TOP_SCRIPTS)/top_tile_align.tcl
 
 source $::env(TOP_SCRIPTS)/top_register_taps.tcl

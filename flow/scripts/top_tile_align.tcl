@@ -9,9 +9,12 @@
 # corner the tiles came 15.8 ps before the top's registers on average, and
 # u_tile_7's element port registers 110 ps after it (runs/tile-budgets-2.rst).
 #
-# This stage brings every tile and every gated group of the spine to the
-# latest of them. A chain of buffers goes in front of each tile clock pin or
-# clock gate that is early. Detailed routing moved the tiles 19 ps earlier
+# This stage brings every tile and every gated group on clk to the latest
+# of them: the spine's groups for the tiles' sake, and the sequencer's and
+# the result FIFO's, whose paths to and from the spine would otherwise
+# need hold buffers by the thousand (4,750 hold misses after the tree with
+# the spine's groups alone). A chain of buffers goes in front of each tile
+# clock pin or clock gate that is early. Detailed routing moved the tiles 19 ps earlier
 # against the hop registers than the placement estimate had them, so the
 # tiles are aimed TILE_ALIGN_AIM ps later than the groups.
 #
@@ -120,17 +123,22 @@ namespace eval tile_align {
     set aim [expr {[info exists ::env(TILE_ALIGN_AIM)] ? $::env(TILE_ALIGN_AIM) : 0.0}]
 
     # Sinks to align: each tile's clock pin, counted with the tile's mean
-    # register latency, and each clock gate of the spine, counted by the
-    # registers that it drives
+    # register latency, and each clock gate on clk, counted by the registers
+    # that it drives
     set items {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {[[$inst getMaster] getType] eq "BLOCK"} {
         lappend items [list $name/clk [list $name/clk] $latency $aim]
-      } elseif {[regexp {^u_spine\.(hop|element_port)\\?\[\d+\\?\]\.u_gate\.} $name] && [string match ICG* [[$inst getMaster] getName]]} {
+      } elseif {[string match ICG* [[$inst getMaster] getName]]} {
         set sinks [gated_sinks $inst]
         if {![llength $sinks]} {
           error "tile_align: clock gate $name drives no register"
+        }
+        # Gates on reg_clk follow clk's mean later (top_clock_balance.tcl)
+        sta::worst_slack_cmd max
+        if {[mid_arrival [pin_object [lindex $sinks 0]] clk slow] eq ""} {
+          continue
         }
         lappend items [list $name/CLK $sinks 0.0 0.0]
       }

@@ -198,7 +198,7 @@ $(TOP_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 GRT_SETTINGS = TOP_LAYER_RC MIN_ROUTING_LAYER MAX_ROUTING_LAYER PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL FASTROUTE_TCL
 
 $(STAMPS)/grt.sha: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call update_stamp,$(TOP_RESULTS)/4_cts.odb $(addprefix $(SCRIPTS)/,top_route_setup.tcl top_fence_procs.tcl top_route_report.tcl top_clock_report.tcl top_clock_tree.tcl), \
+	$(call update_stamp,$(TOP_RESULTS)/4_cts.odb $(addprefix $(SCRIPTS)/,top_route_setup.tcl top_fence_procs.tcl top_route_repair.tcl top_route_report.tcl top_clock_report.tcl top_clock_tree.tcl), \
 	  $(call top_values,$(GRT_SETTINGS)))
 
 grt: $(TOP_RESULTS)/5_1_grt.odb
