@@ -174,7 +174,7 @@ tile-budgets: view-pins
 # Show that the comparison fails on a budget that the top cannot meet
 tile-budgets-fault: view-pins
 	mkdir -p build/tile-budgets-fault
-	sed 's/-max 100 $$node_inputs/-max 0 $$node_inputs/' constraints/vru_tile_flow.sdc > build/tile-budgets-fault/vru_tile_flow.sdc
+	sed 's/-max [0-9]* $$node_inputs/-max 0 $$node_inputs/' constraints/vru_tile_flow.sdc > build/tile-budgets-fault/vru_tile_flow.sdc
 	! $(PYTHON) checks/tile_budgets.py --sdc build/tile-budgets-fault/vru_tile_flow.sdc --latency $(BUDGET_LATENCY) \
 	  --times build/view-correlation/view/func_SS/pin_times.tsv --period 889 --untimed scan_en --skip "scan_*" \
 	  --report build/tile-budgets-fault/func_SS.txt > build/tile-budgets-fault/run.log
