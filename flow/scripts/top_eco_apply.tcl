@@ -124,7 +124,7 @@ global_route -end_incremental
 if {[llength $buffers]} {
   set_propagated_clock [all_clocks]
   detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -verbose 1 -drc_report_iter_step 5
+    -verbose 1 -drc_report_iter_step 5 -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 }
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -208,7 +208,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 # Detailed route and filler cells. The router's result depends on its
 # thread count, so the count is pinned: 12, as in top-route-3.
 ROUTE_CORES = 12
-ROUTE_SETTINGS = DETAILED_ROUTE_ARGS PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL
+ROUTE_SETTINGS = DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL
 
 $(STAMPS)/route.sha: $(TOP_RESULTS)/5_1_grt.odb FORCE
 	$(call update_stamp,$(TOP_RESULTS)/5_1_grt.odb,$(call top_values,$(ROUTE_SETTINGS)))
@@ -223,7 +223,7 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
 # mends what the new routes moved, by swaps alone. Its detailed route runs at a
 # pinned thread count too, 14 as in top-eco-2, so that it repeats.
 ECO_CORES = 14
-ECO_SETTINGS = ECO_HOLD_MARGIN ECO_ROUND2_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CHAIN ECO_HOLD_BUFFER ECO_SETUP_FLOOR ECO_MAX_SWAPS \
+ECO_SETTINGS = ECO_ROUTE_END_ITERATION ECO_HOLD_MARGIN ECO_ROUND2_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CHAIN ECO_HOLD_BUFFER ECO_SETUP_FLOOR ECO_MAX_SWAPS \
   ECO_SLEW_LIMIT ECO_SLEW_BUFFER ECO_REROUTE_NETS RCX_RULES
 
 $(STAMPS)/eco.sha: $(TOP_RESULTS)/5_3_fillcell.odb FORCE

@@ -162,6 +162,14 @@ export ECO_SETUP_FLOOR = 5
 export ECO_MAX_SWAPS = 30
 export ECO_SLEW_LIMIT = 260
 export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
+# Detailed route stops after 30 iterations. With the budget views and the
+# tile clock alignment, 4 markers beside tile 15's west edge were left from
+# the 41st iteration on, and the 51st ran for over ten minutes on them
+# (runs/tile-budgets-2.rst). The ECO stage's route takes up what remains,
+# and stops after as many iterations.
+export DETAILED_ROUTE_END_ITERATION = 30
+export ECO_ROUTE_END_ITERATION = 30
+
 # Scan-enable net of u_spine.element_port[15], which the detailed router
 # cannot rip up and route again in part: routed afresh (runs/top-eco-2.rst)
 export ECO_REROUTE_NETS = net3832
