@@ -220,17 +220,16 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
 # ECO on the routed database: hold buffers, setup swaps and slew buffers
 # chosen on extracted parasitics (flow/scripts/top_eco.tcl), then made and
 # routed (flow/scripts/top_eco_apply.tcl). A second round on the result
-# mends what the new routes moved, by swaps alone. The nets that the ECO's
-# route left markers on are then routed afresh (top_marker_route.tcl). Its detailed route runs at a
+# mends what the new routes moved, by swaps alone. Its detailed route runs at a
 # pinned thread count too, 14 as in top-eco-2, so that it repeats.
 ECO_CORES = 14
-ECO_SETTINGS = ECO_ROUTE_END_ITERATION MARKER_SHIFT_SITES ECO_HOLD_MARGIN ECO_ROUND2_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CHAIN ECO_HOLD_BUFFER ECO_SETUP_FLOOR ECO_MAX_SWAPS \
+ECO_SETTINGS = ECO_ROUTE_END_ITERATION ECO_HOLD_MARGIN ECO_ROUND2_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CHAIN ECO_HOLD_BUFFER ECO_SETUP_FLOOR ECO_MAX_SWAPS \
   ECO_SLEW_LIMIT ECO_SLEW_BUFFER ECO_REROUTE_NETS RCX_RULES
 
 $(STAMPS)/eco.sha: $(TOP_RESULTS)/5_3_fillcell.odb FORCE
 	$(call update_stamp,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.sdc $(PROJECT_DIR)/constraints/vru_top_flow.sdc \
 	  $(BUDGET_VIEWS)/vru_tile_slow.lib $(BUDGET_VIEWS)/vru_tile_fast.lib \
-	  $(addprefix $(SCRIPTS)/,top_eco.tcl top_eco_apply.tcl top_marker_route.tcl top_eco_place.tcl top_net_names.tcl top_route_setup.tcl top_fence_procs.tcl), \
+	  $(addprefix $(SCRIPTS)/,top_eco.tcl top_eco_apply.tcl top_eco_place.tcl top_net_names.tcl top_route_setup.tcl top_fence_procs.tcl), \
   $(call top_values,$(ECO_SETTINGS)); echo threads $(ECO_CORES))
 
 eco: $(TOP_RESULTS)/5_route.odb
@@ -239,7 +238,6 @@ $(TOP_RESULTS)/5_route.odb: $(STAMPS)/eco.sha
 	ECO_ROUND=1 $(ORFS_TOP) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(SCRIPTS)/top_eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	ECO_ROUND=2 $(ORFS_TOP) run RUN_SCRIPT=$(SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=5_6_eco
 	ECO_ROUND=2 $(ORFS_TOP) run RUN_SCRIPT=$(SCRIPTS)/top_eco_apply.tcl RUN_LOG_NAME_STEM=5_7_eco_apply
-	$(ORFS_TOP) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(SCRIPTS)/top_marker_route.tcl RUN_LOG_NAME_STEM=5_8_marker_route
 
 # Metal fill and the final report on extracted parasitics
 $(STAMPS)/final.sha: $(TOP_RESULTS)/5_route.odb FORCE

@@ -169,9 +169,6 @@ export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
 # and stops after as many iterations.
 export DETAILED_ROUTE_END_ITERATION = 30
 export ECO_ROUTE_END_ITERATION = 30
-# A marker between a net and a tile's edge: the net's cell beside that edge
-# moves this many sites away from it before the net is routed afresh
-export MARKER_SHIFT_SITES = 4
 
 # Scan-enable net of u_spine.element_port[15], which the detailed router
 # cannot rip up and route again in part: routed afresh (runs/top-eco-2.rst)
