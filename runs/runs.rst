@@ -83,6 +83,12 @@ top F2 fence 35%      global route      +9.1      -         +6.7      0         
 top F2 fence 35%      detailed route    -         -         -         -           0      -         top-fence-1
 top F2 ECO            extracted (flow)  +5.5      0         +7.0      -           0      -         top-fence-1
 top F2 ECO            sign-off, full    +5.5      0         +7.0      -           0      3,627     top-fence-1
+tile B1 budgets        sign-off          +19.8     0         +8.4      -           0      2,050     tile-budgets-2
+top B1 budgets        placement         +25.6     0         -         -           -      2,246     tile-budgets-2
+top B1 budgets        clock tree        +4.6      -         -7.1      -           -      -         tile-budgets-2
+top B1 budgets        global route      +0.1      -         -8.1      0           -      -         tile-budgets-2
+top B1 budgets        detailed route    -         -         -         -           6      -         tile-budgets-2
+top B1 ECO            extracted (flow)  +17.0     0         +5.9      -           3      -         tile-budgets-2
 ====================  ================  ========  ========  ========  ==========  =====  ========  ========================
 
 The bench and mutant runs are in function-1 to function-3, the lane count in lanes-1, the tile's
@@ -99,4 +105,7 @@ equal release-build-3's; tile-budgets-1 measures on it why the tile budgets are 
 T1, T2 and T4 give the tiles a clock tree of their own (tile-clock-1); the extracted rows are the
 ECO's view before its changes, and the runs went no further. The flow was set back to R3's. The rows F1
 and F2 fence the sequencer and the result FIFO (top-fence-1): F1, with the FIFO's corner at 50%,
-was stopped in detailed routing, and F2, at 35%, is the flow of commit 085fab8 through sign-off.
+was stopped in detailed routing, and F2, at 35%, is the flow of commit 085fab8 through sign-off. The
+rows B1 set the tile's budgets as windows and time the tiles in the top's flow through budget
+views (tile-budgets-2); up to the ECO their slack is against the budgets, and the ECO's row is the
+final report through the tile's own views. Its sign-off failed on routing (3 markers) and slew.

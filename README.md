@@ -24,6 +24,15 @@ A build of that flow (commit 085fab8, hand-off views renewed from it) gave SIGNO
 flat timing passes in func and shift at SS and FF. It was not built from an empty cache: the tile
 and the top's synthesis and floorplan came from the cache of a rebuild of commit 859c13f.
 
+The tile's port budgets are now windows that both levels can keep (doc/plan.rst, Port budgets),
+the top's flow times the tiles through views that hold them, and every tile and clock gate on clk
+is clocked with the latest of them (runs/tile-budgets-2.rst). A build of that flow (B1, flow of
+commit ea72368) gave the tile SIGNOFF PASS (29 checks) and brought the worst tile budget miss from
+210 ps to 8 ps, but the top's sign-off failed on two checks: routing (3 spacing markers against
+tile 15's west edge) and electrical (26 pins over the 320 ps slew limit, worst 361.2 ps). Its
+timing checks pass. The last top flow signed off is that of commit 085fab8; the flow at the head
+of main is not signed off.
+
 RTL freeze is declared. The RTL and the outline of both levels (doc/plan.rst, sections Floorplan and
 RTL freeze) are frozen from commit d475249 on, and a later RTL change needs a reason from a report,
 a review or a failing test. Line and branch coverage runs in CI from the freeze on.
@@ -37,17 +46,17 @@ a review or a failing test. Line and branch coverage runs in CI from the freeze 
 | Latency of a length-0 command, final netlists | at most 40 cycles | 40 | release-build-3 | 7cbd085 |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 30 / 19, tile 30 / 19 with its own bench (both survivors proved equivalent); tile 30 / 16 under the release bars, where only the top bench counts | release-build-3, function-3 | 7cbd085 |
 | RTL coverage, lines / branches | 90% / 90% | top 98.1% / 90.7%, tile 100% / 100% | release-build-3 | 7cbd085 |
-| Tile setup / hold, extracted | met at SS / FF | +27.9 ps / +9.0 ps | release-build-3 | 7cbd085 |
+| Tile setup / hold, extracted | met at SS / FF | +19.8 ps / +8.4 ps, against the budget windows | tile-budgets-2 | 0122fe0 |
 | Adder stage balance, routed tile | within 133 ps | 22.1 ps lane, 38.3 ps node | release-build-3 | 7cbd085 |
 | Adder flip-flop fan-out | at most 24 sinks | 9 | release-build-3 | 7cbd085 |
 | SLVT share, routed tile | at most 25% of cells | 0.58% | release-build-3 | 7cbd085 |
-| Tile utilization, routed | 58% | 58.3% | release-build-3 | 7cbd085 |
+| Tile utilization, routed | 58% | 59.1% | tile-budgets-2 | 0122fe0 |
 | Tile die area | at most 3,775 um2 | 3,774.9 um2 | release-build-3 | 7cbd085 |
 | Tile static IR drop | 1% (share of 3%) | 0.29% | release-build-3 | 7cbd085 |
 | Tile DRC and LVS | no marker beyond a stock block's | 0 (36 of 49 windows) and 0 | release-build-3 | 7cbd085 |
 | Tile scan chains | every flip-flop on a chain that shifts | 4 chains of 317 and 318, clean | release-build-3 | 7cbd085 |
 | Control outputs after reset | known | known after both resets | release-build-3 | 7cbd085 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks | release-build-3 | 7cbd085 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (release 1.0: with the release bars, release-build-3) | tile-budgets-2 | 0122fe0 |
 | Tile view against the flat netlist | no kinder than flat, within 5 ps | within 5 ps on all classes but four: lane inputs' hold 5.2 ps and lane sums' hold 6.8 ps at SS, lane sums' setup 10.6 ps at FF, port-fed scan inputs 13.5 ps (open) | top-fence-1 | 085fab8 |
 | Top setup / hold, extracted, through the tile's views | met at SS / FF | +5.5 ps at SS, +7.0 ps at FF | top-fence-1 | 085fab8 |
 | Top ECO | mends the routed top | 759 buffers routed (553 hold, 206 slew; 0 router markers), 24 swaps | top-fence-1 | 085fab8 |
@@ -58,10 +67,11 @@ a review or a failing test. Line and branch coverage runs in CI from the freeze 
 | Top static IR drop | 2% (share of 3%) | 1.43% (VDD) and 1.55% (VSS); the tile's 0.29% | top-fence-1 | 085fab8 |
 | Top die area | at most 86,196 um2 | 86,195.4 um2 | release-build-3 | 7cbd085 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (release 1.0: with the release bars, release-build-3) | top-fence-1 | 085fab8 |
+| Top sign-off, budget windows and tile clock alignment | SIGNOFF PASS | failed: routing, 3 markers beside tile 15; slew, 26 pins over 320 ps, worst 361.2 ps; every timing check passes (open) | tile-budgets-2 | ea72368 |
 | Top scan chains | every flip-flop on a chain that shifts | 9 chains, longest 3,165 flip-flops, shift clean | top-fence-1 | 085fab8 |
 | Flat timing of both levels | met at SS / FF | setup +3.7 ps at SS, hold +6.4 ps at FF, func and shift | top-fence-1 | 085fab8 |
-| Tile budgets on the routed top | met | missed: node inputs up to 310 ps against 100 ps, sums required up to 108.5 ps at SS and 63.6 ps at FF after the tile's clock against 0 (open) | top-fence-1 | 085fab8 |
-| Clock arrival, tiles against the top's registers | balanced | tiles 15.8 ps early on the routed top | top-fence-1 | 085fab8 |
+| Tile budgets on the routed top | met | three pins miss at SS: node_sum[11] of tile 0 held 8.0 ps too long, node_a[0] of tile 6 5.2 ps late, lane_sum[1] of tile 6 2.7 ps; all met at FF and in shift (open; top-fence-1 missed by up to 210 ps against the former budgets) | tile-budgets-2 | ea72368 |
+| Clock arrival, tiles against the top's registers | balanced | tiles 9.8 ps after the hop registers and 23.4 ps after the element port registers; spread 35.3 ps | tile-budgets-2 | ea72368 |
 | Channels between tiles | at most 10 um | 7.25 um between columns, 7.68 um between rows | release-build-3 | 7cbd085 |
 | M6 tracks kept free | one third | 33.3%, in full-width bands | top-place-2 | b12e8f2 |
 | Planned size at 16 lanes | about 396,000 cells (estimate) | corrected to 305,995 placed, 271,208 logic cells (doc/plan.rst) | signoff-tile-4, signoff-top-6 | 9d0a904 |
@@ -92,14 +102,19 @@ Open. Sign-off measures none of these, and signoff/pending is empty:
   (13.5 ps), whose port budgets count from different registers in the two runs (top-fence-1;
   release-build-3 had three classes at 7.8, 10.3 and 11.9 ps). `make view-correlation` fails on
   them.
-- The top does not meet the tile's port budgets (make tile-budgets). The node inputs arrive up to
-  310 ps after the tile's clock against a budget of 100 ps (top-fence-1; 323 ps in release 1.0), and the tile's first node stage
-  takes about 600 ps of the 862 that remain, so raising the budget would fail the tile. A budget
-  pair of 100 and 0 ps is a window of 100 ps, where the top's median pin needs about 120 ps (the
-  spine register's clock-to-output at SS against FF, the derate on both clock paths, the hold
-  uncertainty) and the tile takes 199 ps or more on every class (runs/tile-budgets-1.rst). The
-  budgets are to be set as wider windows that both levels keep, and the tile closed again against
-  them; that was not done.
+- The top's sign-off of the budget-window flow fails (runs/tile-budgets-2.rst). Routing: 3
+  Metal_Spacing markers between tile 15's west edge and the nets net3775, scalar[6] and
+  scalar[17], where the sequencer's fence ends against the tile; the ECO's route left them, and
+  neither routing the nets afresh (2 left) nor a keep-out band along the edge (DRT-1231 on a scan
+  pin) cleared them. Electrical: 26 pins over the 320 ps slew limit at SS, worst 361.2 ps, since
+  the ECO adds slew buffers in its first round only. The fixes are to end the fence a few sites
+  short of the tile and to let the second round add slew buffers; neither was built.
+- The top misses the tile's budget windows on three pins at SS, by 8.0, 5.2 and 2.7 ps
+  (make tile-budgets); top-fence-1 missed the former 100 ps budgets by up to 210 ps. The tile
+  allows the node inputs 140 ps, its first node stage's limit (runs/tile-budgets-1.rst and -2).
+- Flat timing, the view correlation and the other project checks were not run on the budget-window
+  build, and the top's hand-off views were not written from it: the committed views/lib/vru_top_*
+  are top-fence-1's.
 - The tiles' registers are clocked 17.5 ps before the top's on average at SS (eco-checks-2). Global
   route foresees that offset but the clock-tree stage, which balances the tiles, does not. The
   platform's layer resistances lie 13 to 55% above the extraction rules' on M2 to M4, the clock
@@ -113,7 +128,10 @@ Open. Sign-off measures none of these, and signoff/pending is empty:
   spans of up to 137 um between buffers leave the branch delays to the layers that the router
   chooses. With repeaters at most 35 um apart the routed tiles stayed within 16.9 ps of each other
   but came 14.9 ps after the top's registers, and the ECO chose 1,046 hold buffers. The tree was
-  taken out of the flow again (e8a9cc2).
+  taken out of the flow again (e8a9cc2). The flow now brings every tile and clock gate on clk to the
+  latest of them after the tree (flow/scripts/top_tile_align.tcl): in build B1 the routed tiles
+  came 9.8 ps after the hop registers, and the ECO's first round chose 53 hold buffers
+  (runs/tile-budgets-2.rst).
 - The sequencer and the result FIFO are now fenced (doc/plan.rst, Floorplan; runs/top-fence-1.rst):
   the FIFO in the south-west corner under column 0, the rest of the sequencer in the west region.
   Release 1.0's layout has no fences. The FIFO's corner is sized at 35% of its synthesized area;
