@@ -113,6 +113,9 @@ Top sign-off of this build (signoff run, out build/signoff/vru_top-s12): every t
   place3778/A at 360.5 ps. The ECO's slew buffers come from round 1 alone, judged at 260 ps on
   its own extraction.
 
+The verdict was SIGNOFF FAIL vru_top, 29 checks passed; drc passed on the 183 of 912 windows that
+it samples, and lvs and ir passed.
+
 The tile's sign-off (out build/signoff/vru_tile-s12b) gave SIGNOFF PASS, 29 checks.
 
 Two fixes of the markers were tried by a script on the ECO's database and are not in the flow:
