@@ -31,8 +31,13 @@
 # Every clock-cell swap counts against ECO_MAX_SWAPS.
 #
 # Round 2 (ECO_ROUND=2) times round 1's routed result and mends what its
-# new routes moved, with steps 1, 2 and 4 alone, since nothing it changes
-# is routed again.
+# new routes moved, with the same steps and its own hold margin. Its
+# buffers are routed as round 1's are; with swaps alone it routes nothing.
+#
+# A clock-cell swap stays only if the total negative hold slack does not
+# grow: in build B1, round 2's swaps kept the design's worst hold slack but
+# took other endpoints down to it, and u_tile_0/node_sum[11] ended 8.0 ps
+# beyond its budget at SS (runs/tile-budgets-2.rst).
 
 # Read the routed database, or round 1's result
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -74,6 +79,11 @@ foreach corner $::env(CORNERS) {
 # Worst slack over every corner, in ps
 proc worst {min_max} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
+}
+
+# Total negative hold slack over every corner, in ps
+proc hold_tns {} {
+  return [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 }
 
 proc corner_worst {corner min_max} {
@@ -324,11 +334,12 @@ foreach entry $setup_ends {
     }
     set hold [worst min]
     set setup [worst max]
+    set tns [hold_tns]
     set original [swap_master $inst $other]
     set after [pin_slack $pin max]
     set new_hold [worst min]
     set new_setup [worst max]
-    if {$after >= $slack + 0.5 && $new_hold >= $hold - 0.05 && $new_setup >= $setup - 0.05} {
+    if {$after >= $slack + 0.5 && $new_hold >= $hold - 0.05 && $new_setup >= $setup - 0.05 && [hold_tns] >= $tns - 0.1} {
       record_swap $inst $original $other
       incr clock_swaps
       puts [format "ECO clock swap %d (setup): %s %s to %s, %s %.1f to %.1f ps, worst hold %.1f to %.1f ps" \
@@ -385,7 +396,7 @@ foreach entry $hold_ends {
     continue
   }
   set setup [pin_slack $pin max]
-  if {$round > 1 || [string first / $end_name] < 0 || $setup < $hold_room} {
+  if {[string first / $end_name] < 0 || $setup < $hold_room} {
     puts [format "ECO hold: %s at %.1f ps, %.1f ps of setup slack, left to the clock" $end_name $hold $setup]
     lappend clock_bound $end_name
     continue
@@ -435,6 +446,7 @@ while {[llength $clock_bound] && $clock_swaps < $max_swaps} {
     break
   }
   set kept 0
+  set tns [hold_tns]
   foreach entry $ends {
     lassign $entry pin end_name candidates
     set before [pin_slack $pin min]
@@ -448,7 +460,8 @@ while {[llength $clock_bound] && $clock_swaps < $max_swaps} {
       set after [pin_slack $pin min]
       set new_hold [worst min]
       set new_setup [worst max]
-      if {$after >= $before + 0.5 && $new_hold >= $hold - 0.05 && $new_setup >= min($setup_floor, $setup)} {
+      if {$after >= $before + 0.5 && $new_hold >= $hold - 0.05 && $new_setup >= min($setup_floor, $setup)
+          && [hold_tns] >= $tns - 0.1} {
         record_swap $inst $original $other
         incr clock_swaps
         puts [format "ECO clock swap %d (hold): %s %s to %s, %s %.1f to %.1f ps, worst hold %.1f to %.1f ps, worst setup %.1f ps" \
@@ -484,13 +497,10 @@ puts "ECO: $data_swaps setup swaps on data paths, $clock_swaps clock swaps, $hol
 # Buffers behind the drivers of nets whose slew exceeds the limit at a
 # load. The new nets of step 1 count their pin loads only, so their slews
 # are not judged here; they are short.
-set report ""
-if {$round == 1} {
-  set_max_transition $slew_limit [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set report [sta::redirect_string_end]
-}
+set_max_transition $slew_limit [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
 set slew_nets {}
 foreach line [split $report "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)$} [string trim $line] -> pin_name slew]} {
@@ -514,10 +524,10 @@ dict for {net entry} $slew_nets {
     puts "ECO slew: $net has no driving pin, left at $slew ps at $load"
     continue
   }
-  set buffer [eco_slew_buffer $driver $slew_cell]
+  set buffers [eco_slew_buffer $driver $slew_cell]
   lappend changes [list eco_slew_buffer $driver $slew_cell]
-  incr slew_buffers
-  puts "ECO slew buffer $slew_buffers: $buffer behind $driver, $slew ps at $load"
+  incr slew_buffers [llength $buffers]
+  puts "ECO slew buffers [join $buffers {, }] behind $driver, $slew ps at $load"
 }
 puts "ECO: $slew_buffers slew buffers"
 

@@ -49,21 +49,19 @@ proc eco_hold_buffer {pin_name master} {
   lappend ::buffers [place_hold_buffer $pin_name $master]
 }
 proc eco_slew_buffer {pin_name master} {
-  lappend ::buffers [place_slew_buffer $pin_name $master]
+  lappend ::buffers {*}[place_slew_buffer $pin_name $master]
 }
 
 set swapped 0
 set buffers {}
 
-# Round 2 swaps masters only
-if {$round > 1} {
-  proc eco_hold_buffer {args} {
-    error "ECO: round 2 makes no buffers"
-  }
-  proc eco_slew_buffer {args} {
-    error "ECO: round 2 makes no buffers"
-  }
-  source $::env(OBJECTS_DIR)/[dict get $lists $round]
+# A round of swaps alone changes no wire
+set change_list $::env(OBJECTS_DIR)/[dict get $lists $round]
+set list_file [open $change_list]
+set buffered [regexp -line {^eco_(hold|slew)_buffer } [read $list_file]]
+close $list_file
+if {!$buffered} {
+  source $change_list
   puts "ECO: $swapped threshold-voltage swaps"
   orfs_write_db $::env(RESULTS_DIR)/[dict get $outputs $round]
   exit
@@ -79,7 +77,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-source $::env(OBJECTS_DIR)/[dict get $lists $round]
+source $change_list
 puts "ECO: $swapped threshold-voltage swaps, [llength $buffers] buffers"
 # Keep a site free on each side of a new buffer
 set_placement_padding -instances [get_cells $buffers] -left 1 -right 1
@@ -107,7 +105,7 @@ foreach name $buffers {
 # (DRT-1231, a pin without an access point) when it rips up such a net's
 # old wire beside a pin, although the pin has an access point in the
 # database.
-foreach name $::env(ECO_REROUTE_NETS) {
+foreach name [expr {[info exists ::env(ECO_REROUTE_NETS)] ? $::env(ECO_REROUTE_NETS) : ""}] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "ECO: no net $name to route afresh"

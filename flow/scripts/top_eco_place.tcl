@@ -44,26 +44,62 @@ proc eco_hold_buffer {pin_name master} {
   return [get_full_name $buffer]
 }
 
-# A buffer behind a driver pin that drives every load of its net. A tile's
-# output is slow because the tile drives it weakly, so the buffer goes at
-# the driver. A top cell's long net is slow because of its wire, so the
-# buffer goes halfway to the farthest load and splits the wire in two.
+# Buffers behind a driver pin. A tile's output is slow because the tile
+# drives it weakly, so one buffer goes at the driver and drives every load.
+# A top cell's net is slow because of its wire: its loads are gathered into
+# groups, each within ECO_SLEW_GROUP_SPAN um of the farthest load not yet
+# taken, and each group gets a buffer at its loads' median, except a group
+# that lies that close to the driver, which stays on it. In build B1 one
+# buffer halfway to the farthest load put the read pointer's buffer 40 um
+# from 36 of its 37 loads, and sign-off read 361 ps at them.
 proc eco_slew_buffer {pin_name master} {
   set driver [get_pins $pin_name]
   set net [get_nets -of_objects $driver]
   set location [eco_pin_location $pin_name]
-  if {![[[[sta::sta_to_db_pin $driver] getInst] getMaster] isBlock]} {
-    lassign $location x y
-    set farthest -1
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
-      lassign [eco_pin_location [get_full_name $load]] load_x load_y
-      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-      if {$distance > $farthest} {
-        set farthest $distance
-        set location [list [expr {($x + $load_x) / 2.0}] [expr {($y + $load_y) / 2.0}]]
+  if {[[[[sta::sta_to_db_pin $driver] getInst] getMaster] isBlock]} {
+    set buffer [insert_buffer -buffer_cell $master -net $net -location $location -buffer_name eco_slew]
+    return [list [get_full_name $buffer]]
+  }
+  lassign $location x y
+  set span $::env(ECO_SLEW_GROUP_SPAN)
+  set loads {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set name [get_full_name $load]
+    lassign [eco_pin_location $name] load_x load_y
+    lappend loads [list $name $load_x $load_y [expr {abs($load_x - $x) + abs($load_y - $y)}]]
+  }
+  set loads [lsort -real -decreasing -index 3 [lsort -index 0 $loads]]
+  set buffers {}
+  while {[llength $loads]} {
+    lassign [lindex $loads 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach load $loads {
+      lassign $load name load_x load_y
+      if {abs($load_x - $seed_x) + abs($load_y - $seed_y) <= $span} {
+        lappend group $load
+      } else {
+        lappend rest $load
       }
     }
+    set loads $rest
+    set xs [lsort -real [lmap load $group {lindex $load 1}]]
+    set ys [lsort -real [lmap load $group {lindex $load 2}]]
+    set middle [expr {[llength $group] / 2}]
+    set group_x [lindex $xs $middle]
+    set group_y [lindex $ys $middle]
+    if {abs($group_x - $x) + abs($group_y - $y) <= $span} {
+      continue
+    }
+    set pins [get_pins [lmap load $group {lindex $load 0}]]
+    set buffer [insert_buffer -buffer_cell $master -load_pins $pins -location [list $group_x $group_y] \
+      -buffer_name eco_slew]
+    lappend buffers [get_full_name $buffer]
   }
-  set buffer [insert_buffer -buffer_cell $master -net $net -location $location -buffer_name eco_slew]
-  return [get_full_name $buffer]
+  if {![llength $buffers]} {
+    # Every load lies near the driver: one buffer at the driver
+    set buffer [insert_buffer -buffer_cell $master -net $net -location $location -buffer_name eco_slew]
+    lappend buffers [get_full_name $buffer]
+  }
+  return $buffers
 }

@@ -113,6 +113,73 @@ foreach inst [$block getInsts] {
   lappend fence_members($reach) $inst
   set fence_area($reach) [expr {$fence_area($reach) + [$master getWidth] * [$master getHeight] / double($units * $units)}]
 }
+
+# A logic cell whose every input comes from the sequencer's fence or its
+# command ports joins it: the read side of the pending entries (the scalar
+# multiplexer and its select buffers). Left free, the multiplexer sat under
+# column 0 beside the scalar hop registers, so that the 256 entry bits and
+# the read pointer ran from the fence down the channel along tile 15's west
+# edge, where three spacing markers stayed after detailed routing, and the
+# read pointer's net spanned 60 um with 37 loads (build B1,
+# runs/tile-budgets-2.rst). Joined, only the 64 multiplexer outputs leave.
+# The flow sources this file inside a procedure: the set is global
+array set ::seq_source {}
+foreach inst $fence_members(seq) {
+  set ::seq_source([$inst getName]) 1
+}
+proc fence_seq_net {net} {
+  foreach bterm [$net getBTerms] {
+    if {![string match "cmd_*" [$bterm getName]]} {
+      return 0
+    }
+  }
+  set driven [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {![info exists ::seq_source([[$iterm getInst] getName])]} {
+        return 0
+      }
+      set driven 1
+    }
+  }
+  return $driven
+}
+set fence_fed 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[info exists ::seq_source($name)] || [$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]
+        || [$master findMTerm CLK] ne "NULL" || [string match "u_*" $name] || [fence_cell_reach $inst] ne "free"} {
+      continue
+    }
+    set inputs 0
+    set fed 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      incr inputs
+      if {![fence_seq_net $net]} {
+        set fed 0
+        break
+      }
+    }
+    if {!$fed || !$inputs} {
+      continue
+    }
+    set ::seq_source($name) 1
+    lappend fence_members(seq) $inst
+    set fence_area(seq) [expr {$fence_area(seq) + [$master getWidth] * [$master getHeight] / double($units * $units)}]
+    incr fence_fed
+    set changed 1
+  }
+}
+puts "Fence: $fence_fed cells fed only by the sequencer join seq_fence"
+
 foreach fence {seq fifo} {
   puts [format "Fence: %s has %d members (%d named), %.1f um2" $fence \
     [llength $fence_members($fence)] $fence_named($fence) $fence_area($fence)]

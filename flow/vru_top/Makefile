@@ -220,11 +220,11 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
 # ECO on the routed database: hold buffers, setup swaps and slew buffers
 # chosen on extracted parasitics (flow/scripts/top_eco.tcl), then made and
 # routed (flow/scripts/top_eco_apply.tcl). A second round on the result
-# mends what the new routes moved, by swaps alone. Its detailed route runs at a
+# mends what the new routes moved, and routes its own buffers. Each detailed route runs at a
 # pinned thread count too, 14 as in top-eco-2, so that it repeats.
 ECO_CORES = 14
 ECO_SETTINGS = ECO_ROUTE_END_ITERATION ECO_HOLD_MARGIN ECO_ROUND2_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CHAIN ECO_HOLD_BUFFER ECO_SETUP_FLOOR ECO_MAX_SWAPS \
-  ECO_SLEW_LIMIT ECO_SLEW_BUFFER ECO_REROUTE_NETS RCX_RULES
+  ECO_SLEW_LIMIT ECO_SLEW_BUFFER ECO_SLEW_GROUP_SPAN ECO_REROUTE_NETS RCX_RULES
 
 $(STAMPS)/eco.sha: $(TOP_RESULTS)/5_3_fillcell.odb FORCE
 	$(call update_stamp,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.sdc $(PROJECT_DIR)/constraints/vru_top_flow.sdc \
@@ -237,7 +237,7 @@ $(TOP_RESULTS)/5_route.odb: $(STAMPS)/eco.sha
 	ECO_ROUND=1 $(ORFS_TOP) run RUN_SCRIPT=$(SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	ECO_ROUND=1 $(ORFS_TOP) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(SCRIPTS)/top_eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	ECO_ROUND=2 $(ORFS_TOP) run RUN_SCRIPT=$(SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=5_6_eco
-	ECO_ROUND=2 $(ORFS_TOP) run RUN_SCRIPT=$(SCRIPTS)/top_eco_apply.tcl RUN_LOG_NAME_STEM=5_7_eco_apply
+	ECO_ROUND=2 $(ORFS_TOP) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(SCRIPTS)/top_eco_apply.tcl RUN_LOG_NAME_STEM=5_7_eco_apply
 
 # Metal fill and the final report on extracted parasitics
 $(STAMPS)/final.sha: $(TOP_RESULTS)/5_route.odb FORCE

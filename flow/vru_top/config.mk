@@ -141,13 +141,14 @@ export ADDITIONAL_GDS = $(TILE_GDS)
 # - LVT to SLVT swaps on the data paths under the setup floor of 5 ps (the
 #   views are up to 3.4 ps kinder for setup);
 # - clock-cell swaps only for hold endpoints without setup room;
-# - a buffer behind the driver of every net with a slew above 260 ps, under
-#   the design's 290 ps, so that sign-off's extraction leaves room.
+# - buffers behind the driver of every net with a slew above 260 ps, under
+#   the design's 290 ps, so that sign-off's extraction leaves room: one for
+#   each group of loads within 25 um of each other, at the group.
 export ECO_HOLD_MARGIN = 6
-# Round 2 swaps clock cells only, and each swap moves every register of a
-# clock gate's tree and the mean arrival that the port budgets count from,
-# which its own timing does not follow. It mends the misses that the new
-# routes made, to a margin of 2 ps, and leaves the rest of round 1's margin.
+# Round 2 mends the misses that round 1's routes made, to a margin of 2 ps,
+# and leaves the rest of round 1's margin. A clock swap moves every register
+# of a clock gate's tree and the mean arrival that the port budgets count
+# from, so it stays only where the total negative hold slack does not grow.
 export ECO_ROUND2_HOLD_MARGIN = 2
 # A hold path from a data input port counts from the mean clock arrival
 # over the registers, which in the netlist of both levels takes in the
@@ -162,6 +163,7 @@ export ECO_SETUP_FLOOR = 5
 export ECO_MAX_SWAPS = 30
 export ECO_SLEW_LIMIT = 260
 export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
+export ECO_SLEW_GROUP_SPAN = 25
 # Detailed route stops after 30 iterations. With the budget views and the
 # tile clock alignment, 4 markers beside tile 15's west edge were left from
 # the 41st iteration on, and the 51st ran for over ten minutes on them
@@ -170,6 +172,9 @@ export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
 export DETAILED_ROUTE_END_ITERATION = 30
 export ECO_ROUTE_END_ITERATION = 30
 
-# Scan-enable net of u_spine.element_port[15], which the detailed router
-# cannot rip up and route again in part: routed afresh (runs/top-eco-2.rst)
-export ECO_REROUTE_NETS = net3832
+# Nets that the ECO's detailed route rips up and routes afresh, for a net
+# that the router cannot route again in part (DRT-1231, runs/top-eco-2.rst).
+# The name given there, net3832, is made by the flow and named a scan-enable
+# net of the FIFO in build B1, not the net that it was given for; with the
+# sequencer's fence fed by fan-in the names change again, so none is given.
+export ECO_REROUTE_NETS =
