@@ -388,11 +388,8 @@ above it, up to the lowest AXI pin (y = 96.12 um), beside the cmd_* pins. The AX
 free above that, beside their pins. Both fences are exclusive, so the hop registers of column 0, the
 east-west tree routes' repeaters and the rest of the top's logic stay outside them. A cell joins a
 fence by its register's name, or when its outputs reach only that fence's registers and ports
-(flow/scripts/top_fence.tcl). A logic cell whose every input comes from the sequencer's fence or
-the cmd_* pins joins the sequencer's fence too: so the scalar multiplexer of the pending entries
-sits beside them, and only its 64 outputs run to the scalar hop registers under column 0, where
-the 256 entry bits and the read pointer ran before (build B1, runs/tile-budgets-2.rst). The FIFO's
-corner is sized from the FIFO's synthesized area at 35% utilization.
+(flow/scripts/top_fence.tcl). The FIFO's corner is sized from the FIFO's synthesized area at 35%
+utilization.
 
 The fences are built after global placement. Global placement spreads a region's cells over the
 region's bounding box and placed the rest of the top worse with regions present, so the members

@@ -14,6 +14,33 @@ if {[info exists ::env(TOP_LAYER_RC)] && $::env(TOP_LAYER_RC) ne ""} {
 # only M7 is free.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
 
+# Halve the capacity of the channel between the west region's rows and
+# column 0's tiles. The sequencer's wires to the scalar hop registers run
+# down it, and in build B1 the detailed router left three spacing markers
+# against tile 15's edge there after every route (runs/tile-budgets-2.rst).
+source $::env(TOP_PLAN)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set west_edge [lindex $west_region 2]
+set channel_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2 && [$layer getRoutingLevel] <= 7} {
+    lappend channel_layers [$layer getName]
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![[$inst getMaster] isBlock] || abs([$box xMin] / double($units) - $west_edge) > 1e-3} {
+    continue
+  }
+  set channel [list [expr {$west_edge - $::env(MACRO_ROWS_HALO_X)}] [expr {[$box yMin] / double($units)}] \
+    $west_edge [expr {[$box yMax] / double($units)}]]
+  foreach layer $channel_layers {
+    set_global_routing_region_adjustment $channel -layer $layer -adjustment 0.5
+  }
+  puts "West channel beside [$inst getName]: $channel, capacity halved on $channel_layers"
+}
+
 # Take the clock tree's non-default rules off. With the fences, global
 # route could not clear the overflow of the double-spaced clock nets in 30
 # iterations and stopped with GRT-0183 (runs/top-fence-1.rst)
