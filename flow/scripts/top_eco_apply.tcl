@@ -101,28 +101,127 @@ foreach name $buffers {
     incr touched
   }
 }
-# Route afresh the nets that ECO_REROUTE_NETS names. The router stops
-# (DRT-1231, a pin without an access point) when it rips up such a net's
-# old wire beside a pin, although the pin has an access point in the
-# database.
+
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr ::touched
+}
+
+# Route afresh the nets of the cells beside each new buffer. A buffer that
+# the legalizer puts beside a cell can cover the access point that the
+# router chose for one of its pins; the router then stops (DRT-1231) on
+# that pin, whose net was not touched, as on u_spine.hop[13].a[63]'s SE pin
+# in the first ECO of build C2 (runs/top-fence-2.rst). Its net is routed
+# again with new access points.
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set beside {}
+foreach name $buffers {
+  set box [[$block findInst $name] getBBox]
+  dict lappend beside [$box yMin] [list [expr {[$box xMin] - 2 * $site}] [expr {[$box xMax] + 2 * $site}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] || [lsearch -exact $buffers [$inst getName]] >= 0
+      || ![dict exists $beside [$box yMin]]} {
+    continue
+  }
+  set near 0
+  foreach span [dict get $beside [$box yMin]] {
+    lassign $span x1 x2
+    if {[$box xMax] > $x1 && [$box xMin] < $x2} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    continue
+  }
+  incr neighbours
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      destroy_wire $net
+    }
+  }
+}
+puts "ECO: $neighbours cells beside the new buffers, their nets routed afresh"
+
+# Route afresh the nets that ECO_REROUTE_NETS names
 foreach name [expr {[info exists ::env(ECO_REROUTE_NETS)] ? $::env(ECO_REROUTE_NETS) : ""}] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "ECO: no net $name to route afresh"
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  destroy_wire $net
+}
+
+# Keep the router off a tile's edge where the last route left a spacing
+# marker against it. Each such net is routed afresh, with a strip 0.1 um
+# wide along the tile's edge blocked on the marker's layer for 1 um on
+# either side of it. The strips are taken out again after the route.
+set marker_reports {1 5_route_drc.rpt 2 5_5_eco_drc.rpt}
+set marker_report $::env(REPORTS_DIR)/[dict get $marker_reports $round]
+if {![file exists $marker_report]} {
+  error "ECO: no router report $marker_report"
+}
+set units [$block getDbUnitsPerMicron]
+set strips {}
+set sources {}
+foreach line [split [read [open $marker_report]] "\n"] {
+  if {[regexp {srcs: (.*)$} $line -> sources]} {
+    continue
   }
-  incr touched
+  if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer_name]} {
+    continue
+  }
+  set tile NULL
+  set nets {}
+  foreach source [split [string trim $sources] " "] {
+    if {[regexp {^inst:(.*)$} $source -> name] && [$block findInst $name] ne "NULL" && [[[$block findInst $name] getMaster] isBlock]} {
+      set tile [$block findInst $name]
+    } elseif {[regexp {^net:(.*)$} $source -> name]} {
+      lappend nets $name
+    }
+  }
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$tile eq "NULL" || $layer eq "NULL"} {
+    continue
+  }
+  set outline [$tile getBBox]
+  set west [expr {[$outline xMin] / double($units)}]
+  set east [expr {[$outline xMax] / double($units)}]
+  if {abs($x2 - $west) < 0.01} {
+    set strip [list [expr {$west - 0.1}] [expr {$y1 - 1.0}] $west [expr {$y2 + 1.0}]]
+  } elseif {abs($x1 - $east) < 0.01} {
+    set strip [list $east [expr {$y1 - 1.0}] [expr {$east + 0.1}] [expr {$y2 + 1.0}]]
+  } else {
+    continue
+  }
+  lassign $strip sx1 sy1 sx2 sy2
+  lappend strips [odb::dbObstruction_create $block $layer [expr {round($sx1 * $units)}] [expr {round($sy1 * $units)}] \
+    [expr {round($sx2 * $units)}] [expr {round($sy2 * $units)}]]
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO: no net $name of a router marker"
+    }
+    destroy_wire $net
+  }
+  puts "ECO: strip $strip on $layer_name beside [$tile getName], nets $nets routed afresh"
 }
 puts "ECO: $touched nets to route"
 global_route -end_incremental
 
-if {[llength $buffers]} {
-  set_propagated_clock [all_clocks]
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -verbose 1 -drc_report_iter_step 5 -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+set route_reports {1 5_5_eco_drc.rpt 2 5_7_eco_drc.rpt}
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/[dict get $route_reports $round] -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -verbose 1 -drc_report_iter_step 5 -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+foreach strip $strips {
+  odb::dbObstruction_destroy $strip
 }
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -22,6 +22,13 @@ source $::env(TOP_PLAN)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set west_edge [lindex $west_region 2]
+set rows_end 0
+foreach row [$block getRows] {
+  set row_end [expr {[[$row getBBox] xMax] / double($units)}]
+  if {$row_end <= $west_edge} {
+    set rows_end [expr {max($rows_end, $row_end)}]
+  }
+}
 set channel_layers {}
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2 && [$layer getRoutingLevel] <= 7} {
@@ -33,7 +40,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || abs([$box xMin] / double($units) - $west_edge) > 1e-3} {
     continue
   }
-  set channel [list [expr {$west_edge - $::env(MACRO_ROWS_HALO_X)}] [expr {[$box yMin] / double($units)}] \
+  set channel [list $rows_end [expr {[$box yMin] / double($units)}] \
     $west_edge [expr {[$box yMax] / double($units)}]]
   foreach layer $channel_layers {
     set_global_routing_region_adjustment $channel -layer $layer -adjustment 0.5
