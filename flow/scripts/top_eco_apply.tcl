@@ -159,6 +159,21 @@ foreach name [expr {[info exists ::env(ECO_REROUTE_NETS)] ? $::env(ECO_REROUTE_N
   destroy_wire $net
 }
 
+# Route afresh the nets at the pins that ECO_REROUTE_PINS names, for a
+# pin that the router finds without an access point in an untouched net
+foreach pin_name [split [string trim [expr {[info exists ::env(ECO_REROUTE_PINS)] ? $::env(ECO_REROUTE_PINS) : ""}]] " "] {
+  if {$pin_name eq ""} {
+    continue
+  }
+  set split_at [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split_at - 1}]]]
+  if {$inst eq "NULL" || [$inst findITerm [string range $pin_name [expr {$split_at + 1}] end]] eq "NULL"} {
+    error "ECO: no pin $pin_name to route afresh"
+  }
+  destroy_wire [[$inst findITerm [string range $pin_name [expr {$split_at + 1}] end]] getNet]
+  puts "ECO: the net at $pin_name routed afresh"
+}
+
 # Keep the router off a tile's edge where the last route left a spacing
 # marker against it. Each such net is routed afresh, with a strip 0.1 um
 # wide along the tile's edge blocked on the marker's layer for 1 um on

@@ -178,3 +178,6 @@ export ECO_ROUTE_END_ITERATION = 30
 # net of the FIFO in build B1, not the net that it was given for; with the
 # sequencer's fence fed by fan-in the names change again, so none is given.
 export ECO_REROUTE_NETS =
+# Pins whose nets are routed afresh for the same reason. The first ECO of
+# build C2 stopped on this one (runs/top-fence-2.rst).
+export ECO_REROUTE_PINS = u_spine.hop\[13\].a\[63\]$$_DFF_P_/SE
