@@ -89,6 +89,9 @@ top B1 budgets        clock tree        +4.6      -         -7.1      -         
 top B1 budgets        global route      +0.1      -         -8.1      0           -      -         tile-budgets-2
 top B1 budgets        detailed route    -         -         -         -           6      -         tile-budgets-2
 top B1 ECO            extracted (flow)  +17.0     0         +5.9      -           3      -         tile-budgets-2
+top C1 read fence     clock tree        +4.4      -         -6.0      -           -      -         top-fence-2
+top C2 channel        global route      +10.0     -         -8.0      0           -      -         top-fence-2
+top C2 channel        detailed route    -         -         -         -           2      -         top-fence-2
 ====================  ================  ========  ========  ========  ==========  =====  ========  ========================
 
 The bench and mutant runs are in function-1 to function-3, the lane count in lanes-1, the tile's

@@ -68,6 +68,7 @@ a review or a failing test. Line and branch coverage runs in CI from the freeze 
 | Top die area | at most 86,196 um2 | 86,195.4 um2 | release-build-3 | 7cbd085 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (release 1.0: with the release bars, release-build-3) | top-fence-1 | 085fab8 |
 | Top sign-off, budget windows and tile clock alignment | SIGNOFF PASS | failed: routing, 3 markers beside tile 15; slew, 26 pins over 320 ps, worst 361.2 ps; every timing check passes (open) | tile-budgets-2 | ea72368 |
+| Top router markers, channel capacity halved beside column 0 | none | 2 after detailed route (B1: 6); the ECO's route was stopped unfinished (open) | top-fence-2 | a2c73c0 |
 | Top scan chains | every flip-flop on a chain that shifts | 9 chains, longest 3,165 flip-flops, shift clean | top-fence-1 | 085fab8 |
 | Flat timing of both levels | met at SS / FF | setup +3.7 ps at SS, hold +6.4 ps at FF, func and shift | top-fence-1 | 085fab8 |
 | Tile budgets on the routed top | met | three pins miss at SS: node_sum[11] of tile 0 held 8.0 ps too long, node_a[0] of tile 6 5.2 ps late, lane_sum[1] of tile 6 2.7 ps; all met at FF and in shift (open; top-fence-1 missed by up to 210 ps against the former budgets) | tile-budgets-2 | ea72368 |
@@ -96,19 +97,23 @@ clean build gave SIGNOFF PASS with the release bars on both levels in one run.
 
 Open. Sign-off measures none of these, and signoff/pending is empty:
 
-- The tile's view stays within 5 ps of the flat netlist on every class of boundary path but four:
-  the lane inputs' hold at SS (5.2 ps, new with the fenced top), the lane sums' hold at SS (6.8 ps)
-  and setup at FF (10.6 ps, with 589 ps of slack), and the scan inputs fed from the unit's ports
-  (13.5 ps), whose port budgets count from different registers in the two runs (top-fence-1;
-  release-build-3 had three classes at 7.8, 10.3 and 11.9 ps). `make view-correlation` fails on
-  them.
-- The top's sign-off of the budget-window flow fails (runs/tile-budgets-2.rst). Routing: 3
-  Metal_Spacing markers between tile 15's west edge and the nets net3775, scalar[6] and
-  scalar[17], where the sequencer's fence ends against the tile; the ECO's route left them, and
-  neither routing the nets afresh (2 left) nor a keep-out band along the edge (DRT-1231 on a scan
-  pin) cleared them. Electrical: 26 pins over the 320 ps slew limit at SS, worst 361.2 ps, since
-  the ECO adds slew buffers in its first round only. The fixes are to end the fence a few sites
-  short of the tile and to let the second round add slew buffers; neither was built.
+- The tile's view stays within 5 ps of the flat netlist on every class of boundary path but four
+  (top-fence-1; on build B1 lane inputs' SS hold 5.1 ps, lane sums' SS hold 7.4 and FF setup 15.0,
+  node sums' SS hold 5.6, scan inputs' setup 19.8 ps). runs/view-correlation-2.rst finds three
+  causes: the view's single, late pin capacitance (a capacitance range fixes all but two classes,
+  tried on copies of the views), the lane sums' output buffers 1 kohm from their pins inside the
+  tile (a tile flow fix), and port delays that count from different registers in the two runs (a
+  fix in the comparison). None is built yet. `make view-correlation` fails on them.
+- The top's sign-off of the budget-window flow fails (runs/tile-budgets-2.rst): 3 Metal_Spacing
+  markers beside tile 15's west edge, and 26 pins of the read pointer's net over the 320 ps slew
+  limit (361.2 ps), whose ECO buffer was placed 40 um from its loads. runs/top-fence-2.rst traces
+  both to the scalar multiplexer, placed under column 0 so that its inputs run down the channel
+  beside tile 15. Moving it into the sequencer's fence congested global route (taken out).
+  Halving the channel's global route capacity left 2 markers after detailed route. The ECO now
+  places slew buffers at groups of loads, routes afresh the nets of markers against a tile with
+  the edge blocked, and names pins whose nets it must route afresh (DRT-1231); its route on
+  build C2 was stopped unfinished at the end of the session, so the top has no sign-off verdict
+  at main's head.
 - The top misses the tile's budget windows on three pins at SS, by 8.0, 5.2 and 2.7 ps
   (make tile-budgets); top-fence-1 missed the former 100 ps budgets by up to 210 ps. The tile
   allows the node inputs 140 ps, its first node stage's limit (runs/tile-budgets-1.rst and -2).
