@@ -228,6 +228,20 @@ foreach line [split [read [open $marker_report]] "\n"] {
   }
   puts "ECO: strip $strip on $layer_name beside [$tile getName], nets $nets routed afresh"
 }
+# Route every signal net afresh from its guide where ECO_ROUTE_ALL is 1.
+# The incremental route of build C2 stopped twice with DRT-1231 on pins of
+# untouched nets (u_spine.hop[13].a[63]'s SE pin in its 2nd iteration,
+# u_sequencer.pending_entry[2].value[21]'s SI pin in its 14th), although
+# pin access had found an access point for every pin; the clock nets keep
+# their wires, so that the routed clock stays as the ECO timed it.
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      destroy_wire $net
+    }
+  }
+  puts "ECO: every signal net routed afresh from its guide"
+}
 puts "ECO: $touched nets to route"
 global_route -end_incremental
 

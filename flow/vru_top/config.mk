@@ -181,3 +181,8 @@ export ECO_REROUTE_NETS =
 # Pins whose nets are routed afresh for the same reason. The first ECO of
 # build C2 stopped on this one (runs/top-fence-2.rst).
 export ECO_REROUTE_PINS = u_spine.hop\[13\].a\[63\]$$_DFF_P_/SE
+# Every signal net is routed afresh from its guide in the ECO's routes, the
+# clock nets keep theirs: build C2's incremental route stopped on DRT-1231
+# at a second untouched pin in its 14th iteration, with an access point
+# found for every pin (runs/top-fence-3.rst).
+export ECO_ROUTE_ALL = 1
