@@ -49,7 +49,8 @@ proc eco_hold_buffer {pin_name master} {
 # A top cell's net is slow because of its wire: its loads are gathered into
 # groups, each within ECO_SLEW_GROUP_SPAN um of the farthest load not yet
 # taken, and each group gets a buffer at its loads' median, except a group
-# that lies that close to the driver, which stays on it. In build B1 one
+# that lies that close to the driver, which stays on it. A buffer at the
+# driver then drives what is left of the net. In build B1 one
 # buffer halfway to the farthest load put the read pointer's buffer 40 um
 # from 36 of its 37 loads, and sign-off read 361 ps at them.
 proc eco_slew_buffer {pin_name master} {
@@ -96,10 +97,10 @@ proc eco_slew_buffer {pin_name master} {
       -buffer_name eco_slew]
     lappend buffers [get_full_name $buffer]
   }
-  if {![llength $buffers]} {
-    # Every load lies near the driver: one buffer at the driver
-    set buffer [insert_buffer -buffer_cell $master -net $net -location $location -buffer_name eco_slew]
-    lappend buffers [get_full_name $buffer]
-  }
+  # Drive the net from a buffer at the driver as well. A buffer at a far
+  # group alone leaves the driver on the long wire: in build C2 the scalar
+  # multiplexer's AO21x1 cells still reached 509 ps at such buffers.
+  set buffer [insert_buffer -buffer_cell $master -net $net -location $location -buffer_name eco_slew]
+  lappend buffers [get_full_name $buffer]
   return $buffers
 }
