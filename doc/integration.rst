@@ -405,9 +405,12 @@ manifest stands in build/handoff/ itself.
        port drivers. Each view carries its level's setup and hold checks with the 5% derate, over
        data slew and clock slew, and two clock-to-output arcs for each output, conditioned on the
        level of the related clock, for the latest and the earliest delay. Your timing derates the
-       clock-to-output arcs. In the top's view the AXI4-Lite ports and scan_in[8] and scan_out[8]
-       are related to reg_clk and the other ports to clk. Keep scan_en's multicycle of eleven
-       cycles in your constraints, since its arcs are single-cycle.
+       clock-to-output arcs. An input of the tile's view, clk included, has the late capacitance
+       of its net and, as a rise and fall capacitance range, the early one beside it, which is
+       smaller because the kit's cells take less for the earliest paths. In the top's view the
+       AXI4-Lite ports and scan_in[8] and scan_out[8] are related to reg_clk and the other ports
+       to clk. Keep scan_en's multicycle of eleven cycles in your constraints, since its arcs are
+       single-cycle.
    * - Netlist
      - vru_tile.v, vru_top.v
      - The final netlist of each level as sign-off writes it, with the scan chains and without

@@ -18,7 +18,8 @@ is taken or replaced by the budget's, whichever is stricter:
 
 Budgets count from the mean clock arrival at the tile's registers, and the
 view's arcs from its clock pin, so the mean register latency joins the two.
-Output slews and the clock pin's arcs stay the tile's own.
+Output slews, the clock pin's arcs and the inputs' early and late
+capacitances stay the tile's own, and their lines pass through unchanged.
 """
 
 import argparse

@@ -23,7 +23,9 @@ latency of 0. flow/liberty_tables.py then replaces the model's arcs by tables ti
 session: setup and hold of each input with the 5% derate, over data slew and clock slew, and
 two clock-to-output arcs of each output (the latest and the earliest, conditioned on the level
 of the related clock), nominal over clock slew and load, since your timing derates them. An
-output has no capacitance of its own in the view. The tile's views are the ones that the top's
+output has no capacitance of its own in the view. An input of the tile's views has the late total
+of its net as its capacitance, and the early total beside it as a rise and fall capacitance range,
+because the kit's cells take less for the earliest paths. The tile's views are the ones that the top's
 flow reads. In the top's view the AXI4-Lite ports and scan_in[8] and scan_out[8] are related to
 reg_clk, which the constraints define as clk divided by two, rising with clk, and every other
 port to clk. scan_en's arcs are single-cycle: keep its multicycle of eleven cycles in your own

@@ -15,9 +15,11 @@ def parse_arguments():
 
 
 def read_tables(path):
-    """Values by (kind, port, edge) and then by (first index, second index)."""
+    """Values by (kind, port, edge) and then by (first index, second index),
+    the indexes, and each input's early and late capacitance by port."""
     values = {}
     indexes = {"data_slew": set(), "clock_slew": set(), "load": set()}
+    capacitances = {}
     with open(path) as source:
         for number, line in enumerate(source, 1):
             if line.startswith("#") or not line.strip():
@@ -26,6 +28,9 @@ def read_tables(path):
             if len(fields) != 7:
                 sys.exit(f"liberty_tables: {path} line {number} has {len(fields)} fields, not 7")
             kind, port, edge, data_slew, clock_slew, load, value = fields
+            if kind in ("early_capacitance", "late_capacitance"):
+                capacitances.setdefault(port, {})[kind.split("_")[0]] = float(value)
+                continue
             if kind in ("setup", "hold"):
                 key = (float(data_slew), float(clock_slew))
                 indexes["data_slew"].add(key[0])
@@ -37,7 +42,11 @@ def read_tables(path):
             else:
                 sys.exit(f"liberty_tables: {path} line {number} has an unknown kind {kind}")
             values.setdefault((kind, port, edge), {})[key] = float(value)
-    return values, {name: sorted(items) for name, items in indexes.items()}
+    halves = sorted(port for port, pair in capacitances.items() if len(pair) != 2)
+    if halves:
+        sys.exit(f"liberty_tables: {path} gives {len(halves)} ports only one of the early and late capacitance: "
+                 f"{' '.join(halves[:8])}")
+    return values, {name: sorted(items) for name, items in indexes.items()}, capacitances
 
 
 def read_clocks(path):
@@ -127,6 +136,28 @@ def group_text(body, name):
     return body[match.start():end + 1]
 
 
+# Early and late capacitance of an input, after the model's single one. The
+# model takes the late total of the pin's net, and the parent loads its
+# driver with the early one in early analysis.
+def add_capacitance_range(port, block, pair):
+    """The pin group with the range, or None for a pin that is no input."""
+    direction = re.search(r"direction\s*:\s*(\w+)", block)
+    if not direction or direction.group(1) != "input":
+        return None
+    single = re.search(r"\n(\s*)capacitance\s*:\s*([-0-9.eE+]+)\s*;", block)
+    if not single:
+        sys.exit(f"liberty_tables: input pin {port} has no capacitance in the model")
+    if abs(float(single.group(2)) - pair["late"]) > 0.001 + 0.001 * pair["late"]:
+        sys.exit(f"liberty_tables: input pin {port} has {single.group(2)} fF in the model against "
+                 f"{pair['late']:.4f} fF late in the tables")
+    if pair["early"] > pair["late"]:
+        sys.exit(f"liberty_tables: input pin {port} is heavier early ({pair['early']:.4f} fF) than late")
+    indent = single.group(1)
+    ranges = "".join(f"\n{indent}{edge}_capacitance_range({pair['early']:.4f}, {pair['late']:.4f});"
+                     for edge in ("rise", "fall"))
+    return block[:single.end()] + ranges + block[single.end():]
+
+
 def rewrite_pin(port, clock, block, values, indexes):
     """The pin group with new arcs, or None where the tables don't cover it."""
     direction = re.search(r"direction\s*:\s*(\w+)", block)
@@ -161,7 +192,7 @@ def rewrite_pin(port, clock, block, values, indexes):
 def main():
     arguments = parse_arguments()
     text = open(arguments.model).read()
-    values, indexes = read_tables(arguments.tables)
+    values, indexes, capacitances = read_tables(arguments.tables)
     for name, items in indexes.items():
         if len(items) < 2:
             sys.exit(f"liberty_tables: the tables have {len(items)} values of {name}, too few for an index")
@@ -207,6 +238,22 @@ def main():
     if unrelated:
         sys.exit(f"liberty_tables: {len(unrelated)} ports of the tables have no related clock: {' '.join(unrelated[:8])}")
 
+    # Give every input its capacitance range, from the end so that offsets hold
+    ranged = set()
+    for match in reversed(list(re.finditer(r'pin\("([^"]+)"\)\s*\{', text))):
+        port = match.group(1)
+        if port not in capacitances:
+            continue
+        end = matching_brace(text, match.end() - 1)
+        new = add_capacitance_range(port, text[match.start():end + 1], capacitances[port])
+        if new is not None:
+            text = text[:match.start()] + new + text[end + 1:]
+            ranged.add(port)
+    missing = sorted(set(capacitances) - ranged)
+    if missing:
+        sys.exit(f"liberty_tables: {len(missing)} ports with a capacitance range have no input pin in the model: "
+                 f"{' '.join(missing[:8])}")
+
     # Rewrite every pin that the tables cover, from the end so that offsets hold
     pins = list(re.finditer(r'pin\("([^"]+)"\)\s*\{', text))
     rewritten = set()
@@ -225,7 +272,8 @@ def main():
         sys.exit(f"liberty_tables: {len(lost)} ports of the tables have no pin with arcs in the model: {' '.join(lost[:8])}")
     with open(arguments.out, "w") as out:
         out.write(text)
-    print(f"liberty_tables: wrote {arguments.out}, {len(rewritten)} pins with new arcs")
+    print(f"liberty_tables: wrote {arguments.out}, {len(rewritten)} pins with new arcs, "
+          f"{len(ranged)} inputs with an early and a late capacitance")
     return 0
 
 

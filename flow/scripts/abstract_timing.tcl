@@ -47,6 +47,7 @@ puts "Wrote $model"
 # Tables of the tile's own timing at each port, with the slews that the top
 # gives a port as the table indexes (flow/liberty_tables.py writes them into
 # the model):
+#  - the early and late capacitance of each input's net
 #  - setup and hold of each input against clk, from the derated paths that
 #    the top times as one check arc, over data and clock slew
 #  - clk to each output, nominal as the top derates the arc, over clock
@@ -72,6 +73,19 @@ set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
 
 set table [open $::env(ABSTRACT_LIB).tables w]
 puts $table "# kind port edge data_slew clock_slew load value"
+
+# Early and late capacitance of each input's net, clk included. The model
+# gives a pin the late total only, and the kit's cells take less on the
+# earliest paths (clkbuf_0_clk 1.62 against 2.26 fF at the slow corner).
+set scene [sta::cmd_scene]
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in {VDD VSS}} continue
+  set net [get_nets $name]
+  puts $table [format "early_capacitance %s - - - - %.5f" $name [expr {[$net capacitance $scene min] * 1e15}]]
+  puts $table [format "late_capacitance %s - - - - %.5f" $name [expr {[$net capacitance $scene max] * 1e15}]]
+}
+
 set unconstrained {}
 foreach data_slew $data_slews {
   foreach clock_slew $clock_slews {
