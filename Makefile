@@ -14,8 +14,8 @@ export TMPDIR = /tmp
   tile-final top-synth top-place top-final check-floorplan-tile check-floorplan-top check-floorplan-fault early-tile \
   early-top early-top-placed signoff signoff-tile signoff-top vectors flat-timing flat-timing-fault \
   check-layout-tile check-layout-top check-layout-fault scan-shift-tile scan-shift-top scan-shift-fault \
-  bench-final bench-final-fault reset-x reset-x-fault checks view-pins view-correlation view-correlation-fault \
-  tile-budgets tile-budgets-fault
+  bench-final bench-final-fault reset-x reset-x-fault checks view-pins view-pins-aligned view-correlation \
+  view-correlation-fault tile-budgets tile-budgets-fault
 
 # Checks of every landing
 ci: model-test unit-test function-tile function-top formal tile-global-place check-floorplan-tile \
@@ -131,7 +131,11 @@ flat-timing:
 # boundary path (the flat run is flat-timing's). The view lumps the tile's
 # wire behind a pin into one capacitance, and its tables interpolate between
 # slews 35 to 100 ps apart, which left up to 5 ps between the two on most
-# classes (runs/view-correlation-1.rst).
+# classes (runs/view-correlation-1.rst). The constraints count port delays
+# from the register nearest the mean clock arrival, which in the flat run
+# may lie inside a tile, so the run for the comparison moves its port delays
+# to the flat run's reference (runs/view-correlation-3.rst). view-pins keeps
+# the top's own references, as the top's flow and tile-budgets time it.
 VIEW_TOLERANCE ?= 5.0
 SESSIONS = func_SS func_FF shift_SS shift_FF
 
@@ -140,20 +144,30 @@ view-pins:
 	  --mode func=constraints/vru_top_func.sdc --mode shift=constraints/vru_top_shift.sdc \
 	  --report build/view-correlation/view --jobs 4 --pins
 
-view-correlation: view-pins flat-timing
-	$(PYTHON) checks/view_correlation.py --flat build/flat-timing --view build/view-correlation/view \
+view-pins-aligned: flat-timing
+	$(PYTHON) checks/flat_timing.py --top vru_top --level $(TOP_SIGNOFF) --view "vru_tile=build/vru_tile/views/vru_tile_{corner}.lib" \
+	  --mode func=constraints/vru_top_func.sdc --mode shift=constraints/vru_top_shift.sdc \
+	  --reference build/flat-timing --report build/view-correlation/aligned --jobs 4 --pins
+
+view-correlation: view-pins-aligned
+	$(PYTHON) checks/view_correlation.py --flat build/flat-timing --view build/view-correlation/aligned \
 	  $(addprefix --session ,$(SESSIONS)) --tolerance $(VIEW_TOLERANCE) --report build/view-correlation
 
-# Show that the comparison fails on a view that times one pin 20 ps too kindly
-view-correlation-fault: view-pins flat-timing
+# Show that the comparison fails on a view that times one pin 20 ps too
+# kindly, and on a run through the views with the top's own port references
+view-correlation-fault: view-pins-aligned view-pins
 	rm -rf build/view-correlation-fault
 	mkdir -p build/view-correlation-fault/view/func_SS
 	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "u_tile_3" && $$2 == "node_a[7]" { $$4 = sprintf("%.4f", $$4 + 0.020) } { print }' \
-	  build/view-correlation/view/func_SS/pins.tsv > build/view-correlation-fault/view/func_SS/pins.tsv
+	  build/view-correlation/aligned/func_SS/pins.tsv > build/view-correlation-fault/view/func_SS/pins.tsv
+	cp build/view-correlation/aligned/func_SS/summary.txt build/view-correlation-fault/view/func_SS/summary.txt
 	! $(PYTHON) checks/view_correlation.py --flat build/flat-timing --view build/view-correlation-fault/view \
 	  --session func_SS --tolerance $(VIEW_TOLERANCE) --report build/view-correlation-fault > build/view-correlation-fault/run.log
 	grep -q "FAIL func_SS node inputs setup: the view is .* kinder than flat at u_tile_3/node_a\[7\]" build/view-correlation-fault/run.log
-	@echo "view-correlation-fault: the comparison failed on the kinder view, as it must"
+	! $(PYTHON) checks/view_correlation.py --flat build/flat-timing --view build/view-correlation/view \
+	  --session func_SS --tolerance $(VIEW_TOLERANCE) --report build/view-correlation-fault/own > build/view-correlation-fault/own.log
+	grep -q "FAIL func_SS clk: the run through the views did not take the flat run's reference" build/view-correlation-fault/own.log
+	@echo "view-correlation-fault: the comparison failed on the kinder view and on the top's own references, as it must"
 
 # Each tile pin's arrival or required time on the top against the tile's
 # budget, from the run through the views: the functional pins in func, the

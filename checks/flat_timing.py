@@ -24,6 +24,8 @@ def parse_arguments():
                         help="sign-off output folder of a block, read with -path at each of its copies")
     parser.add_argument("--view", action="append", default=[], metavar="MODULE=LIBERTY",
                         help="time a block through its Liberty view; {corner} in the path becomes slow or fast")
+    parser.add_argument("--reference", metavar="FOLDER",
+                        help="report folder of the flat run whose port references a run through the views takes")
     parser.add_argument("--pins", action="store_true", help="write the worst slack at every block pin (pins.tsv)")
     parser.add_argument("--clocks", action="store_true",
                         help="write each clock's arrivals at the registers (clocks.txt) and across clocks (crossings.tsv)")
@@ -40,6 +42,8 @@ def parse_arguments():
     arguments = parser.parse_args()
     if arguments.netlist and not arguments.development:
         parser.error("--netlist needs --development")
+    if arguments.reference and not arguments.view:
+        parser.error("--reference serves a run through the views")
     if not arguments.level and not arguments.development:
         parser.error("--level is required")
     for entry in arguments.block + arguments.view + arguments.mode:
@@ -71,7 +75,11 @@ def session_settings(arguments, mode, sdc, corner):
     for entry in arguments.view:
         module, pattern = entry.split("=", 1)
         views += [module, pattern.replace("{corner}", {"SS": "slow", "FF": "fast"}[corner])]
+    reference = ""
+    if arguments.reference:
+        reference = os.path.join(arguments.reference, f"{mode}_{corner}", "summary.txt")
     return {
+        "FLAT_REFERENCE": reference,
         "FLAT_VIEWS": " ".join(views),
         "FLAT_PINS": "1" if arguments.pins else "0",
         "FLAT_CLOCKS": "1" if arguments.clocks else "0",

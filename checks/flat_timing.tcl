@@ -21,6 +21,7 @@ set root [setting FLAT_ROOT [pwd]]
 set platform [setting FLAT_PLATFORM /opt/orfs/flow/platforms/asap7]
 set flavours [setting FLAT_VT "LVT SLVT"]
 set development [setting FLAT_DEVELOPMENT 0]
+set reference_summary [setting FLAT_REFERENCE]
 set label "$mode $corner"
 set failures {}
 set figures {}
@@ -105,6 +106,91 @@ proc read_one {instance spef} {
         close $channel
         fail "read_spef $spef for $where: $warnings warnings (spef_warnings.txt)"
     }
+}
+
+# Reference register of each clock's port delays, as the constraints chose
+# it, with its early and late clock arrival in ps
+proc port_references {} {
+    set references [dict create]
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        if {![regexp {^([^,]+),(.+)$} $key -> clock register]} {
+            fail "cannot read the port reference $key"
+            continue
+        }
+        set pin $::clock_arrival::chosen($key)
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {$early eq "" || $late eq "" || abs($early) > 1e6 || abs($late) > 1e6} {
+            fail "the port reference $register of $clock has no clock arrival"
+            continue
+        }
+        dict set references $clock [list $register $early $late]
+    }
+    return $references
+}
+
+# References of the flat run, from its summary
+proc flat_references {path} {
+    set references [dict create]
+    set channel [open $path]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^reference_(\S+) (\S+) early (\S+) late (\S+)$} $line -> clock register early late]} {
+            dict set references $clock [list $register $early $late]
+        }
+    }
+    close $channel
+    return $references
+}
+
+# Move every port delay of a clock in shifts by that clock's {early late}
+# shift: an input's late launch and an output's early capture for setup, and
+# the other two for hold. Each delay is set again without -add_delay, which
+# replaces its value. With -add_delay the larger of the two would stay, and
+# OpenSTA cannot unset an input delay that has a reference pin.
+proc shift_port_delays {sdc shifts} {
+    set pattern {^(set_(input|output)_delay) (-?[0-9.]+) -clock \[get_clocks \{([^\}]+)\}\] (.*-(min|max) .*)\[get_ports \{([^\} ]+)\}\]$}
+    set replays [dict create]
+    set expected [dict create]
+    set channel [open $sdc]
+    foreach line [split [read $channel] \n] {
+        if {![regexp {^set_(input|output)_delay } $line]} continue
+        if {![regexp $pattern $line -> command direction value clock rest side port]} {
+            fail "cannot read the port delay: $line"
+            continue
+        }
+        if {[dict exists $shifts $clock] && [string match "*-reference_pin*" $rest]} {
+            lassign [dict get $shifts $clock] early late
+            set shift [dict get [dict create input,max $late input,min $early output,max [expr {-$early}] output,min [expr {-$late}]] $direction,$side]
+            set value [expr {$value + $shift}]
+        }
+        dict lappend replays $direction,$port [list $command $value $clock $rest]
+        dict set expected "$direction $clock $rest$port" $value
+    }
+    close $channel
+    set moved 0
+    dict for {key lines} $replays {
+        set port [lindex [split $key ,] 1]
+        foreach entry $lines {
+            lassign $entry command value clock rest
+            set rest [string map {"-add_delay " ""} $rest]
+            uplevel #0 "$command $value -clock \[get_clocks {$clock}\] $rest\[get_ports {$port}\]"
+            incr moved
+        }
+    }
+    return [list $moved $expected]
+}
+
+# Port delays as the timer holds them, by direction, clock, flags and port
+proc port_delays {sdc} {
+    set delays [dict create]
+    set channel [open $sdc]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{([^\}]+)\}\] (.*)\[get_ports \{([^\} ]+)\}\]$} $line -> direction value clock rest port]} {
+            dict set delays "$direction $clock $rest$port" $value
+        }
+    }
+    close $channel
+    return $delays
 }
 
 # Worst slack through a block's pin. A view's pin is a leaf pin with the
@@ -454,6 +540,50 @@ if {[catch {
         }
     }
     figure derates [join [lmap {key value} $derates { string cat $key=$value }] ,]
+
+    # Port references. The constraints count port delays from the register
+    # nearest the mean clock arrival, and in the flat run that mean takes in
+    # the blocks' registers, which a view hides. A run through the views
+    # therefore moves its port delays by the difference to the flat run's
+    # reference, so that both runs launch and capture port paths at the same
+    # clock arrival.
+    set references [port_references]
+    dict for {clock reference} $references {
+        lassign $reference register early late
+        figure reference_$clock [format "%s early %.2f late %.2f" $register $early $late]
+        progress [format "port reference of %s: %s, early %.2f ps, late %.2f ps" $clock $register $early $late]
+    }
+    if {$reference_summary ne ""} {
+        need $reference_summary "summary of the flat run"
+        set flat [flat_references $reference_summary]
+        set shifts [dict create]
+        dict for {clock reference} $references {
+            if {![dict exists $flat $clock]} {
+                fail "the flat run's summary names no port reference of $clock: $reference_summary"
+                finish
+            }
+            lassign [dict get $flat $clock] register early late
+            set shift_early [expr {$early - [lindex $reference 1]}]
+            set shift_late [expr {$late - [lindex $reference 2]}]
+            dict set shifts $clock [list $shift_early $shift_late]
+            figure flat_reference_$clock [format "%s early %.2f late %.2f" $register $early $late]
+            figure reference_shift_$clock [format "early %.2f late %.2f" $shift_early $shift_late]
+            progress [format "port delays of %s moved to the flat run's reference %s: early %+.2f ps, late %+.2f ps" \
+                $clock $register $shift_early $shift_late]
+        }
+        lassign [shift_port_delays [file join $report effective.sdc] $shifts] moved expected
+        write_sdc -no_timestamp -digits 6 [file join $report shifted.sdc]
+        set held [port_delays [file join $report shifted.sdc]]
+        set wrong 0
+        dict for {key value} $expected {
+            if {![dict exists $held $key] || abs([dict get $held $key] - $value) > 0.01} { incr wrong }
+        }
+        if {$wrong || [dict size $held] != [dict size $expected]} {
+            fail "$wrong of [dict size $expected] port delays are not as moved, [dict size $held] held (shifted.sdc)"
+        }
+        figure shifted_port_delays $moved
+        progress "$moved port delays set again (shifted.sdc)"
+    }
 
     # Annotation: every driver with a load has its whole net extracted
     progress "checking parasitic annotation"

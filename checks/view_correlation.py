@@ -3,6 +3,7 @@
 import argparse
 import fnmatch
 import os
+import re
 import sys
 
 CLASSES = [
@@ -54,6 +55,54 @@ def read_pins(path):
     if not pins:
         raise SystemExit(f"view_correlation: FAIL {path} holds no pin")
     return pins
+
+
+def read_references(path):
+    """Port references of a session's summary: (register, early, late) by
+    clock, each reference the run took from the flat run, and its shifts."""
+    if not os.path.exists(path):
+        raise SystemExit(f"view_correlation: FAIL {path} is missing")
+    found = {"own": {}, "flat": {}, "shift": {}}
+    with open(path) as source:
+        for line in source:
+            match = re.match(r"(flat_)?reference_(\S+) (\S+) early (\S+) late (\S+)$", line.rstrip("\n"))
+            if match:
+                side = "flat" if match.group(1) else "own"
+                found[side][match.group(2)] = (match.group(3), float(match.group(4)), float(match.group(5)))
+                continue
+            match = re.match(r"reference_shift_(\S+) early (\S+) late (\S+)$", line.rstrip("\n"))
+            if match:
+                found["shift"][match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    return found
+
+
+# Both runs must launch and capture port paths at the same clock arrival:
+# the run through the views moves its port delays to the flat run's
+# reference register
+def check_references(session, flat_summary, view_summary):
+    lines = []
+    failures = []
+    flat = read_references(flat_summary)["own"]
+    view = read_references(view_summary)
+    if not flat:
+        failures.append(f"{session}: the flat run's summary names no port reference ({flat_summary})")
+    for clock, (register, early, late) in sorted(flat.items()):
+        lines.append(f"{session} {clock}: flat run's reference {register}, early {early:.2f} ps, late {late:.2f} ps")
+        if clock not in view["own"]:
+            failures.append(f"{session} {clock}: the run through the views names no port reference")
+            continue
+        own = view["own"][clock]
+        lines.append(f"{session} {clock}: views' own reference {own[0]}, early {own[1]:.2f} ps, late {own[2]:.2f} ps")
+        if clock not in view["flat"] or clock not in view["shift"]:
+            failures.append(f"{session} {clock}: the run through the views did not take the flat run's reference")
+            continue
+        if view["flat"][clock] != (register, early, late):
+            failures.append(f"{session} {clock}: the run through the views took {view['flat'][clock][0]} at "
+                            f"{view['flat'][clock][1]:.2f}/{view['flat'][clock][2]:.2f} ps, not the flat run's reference")
+        shift_early, shift_late = view["shift"][clock]
+        lines.append(f"{session} {clock}: port delays through the views moved by {shift_early:+.2f} ps early, "
+                     f"{shift_late:+.2f} ps late")
+    return lines, failures
 
 
 def class_of(pin):
@@ -109,15 +158,21 @@ def main():
     header = ["session", "class", "check", "view_worst_ps", "flat_worst_ps", "view_kinder_ps", "at_pin"]
     rows = [header]
     failures = []
+    references = []
     for session in arguments.session:
         print(f"view_correlation: comparing {session}", flush=True)
+        session_lines, session_failures = check_references(
+            session, os.path.join(arguments.flat, session, "summary.txt"),
+            os.path.join(arguments.view, session, "summary.txt"))
+        references += session_lines
+        failures += session_failures
         flat = read_pins(os.path.join(arguments.flat, session, "pins.tsv"))
         view = read_pins(os.path.join(arguments.view, session, "pins.tsv"))
         session_rows, session_failures = compare(session, flat, view, arguments.tolerance)
         rows += session_rows
         failures += session_failures
     widths = [max(len(row[i]) for row in rows) for i in range(len(header))]
-    lines = ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    lines = references + ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
     lines.append(f"tolerance {arguments.tolerance:.1f} ps")
     lines += [f"FAIL {text}" for text in failures]
     lines.append("verdict " + ("FAIL" if failures else "PASS"))

@@ -512,7 +512,11 @@ uncertainty, budget or exception, and flow/liberty_tables.py writes the results 
   Liberty arc holds one delay. Each output therefore has two arcs, conditioned on clk's level
   after its edge, which the timer both keeps: the later serves setup and the earlier hold;
 - an output's capacitance is 0. The model gave it the tile's own wire to the port, which the top's
-  timer added to the load that indexes the tables, although the tables already hold that wire.
+  timer added to the load that indexes the tables, although the tables already hold that wire;
+- an input, clk included, keeps the model's capacitance, the late total of its net, and gets the
+  early total beside it as a rise and fall capacitance range. The kit's cells take less for the
+  earliest paths (the clk net is 7.32 fF early and 8.58 fF late at SS), so the top's driver of a
+  tile pin sees the same total load as in the flat netlist in both analyses.
 
 Beside each view the session writes the mean clock arrival at the tile's registers from its clock
 pin, midway between early and late as the port budgets count it (183.1 ps at SS). The tile
@@ -520,7 +524,11 @@ budgets are compared with the routed top from it (checks/tile_budgets.py), and t
 report counts the tiles' registers with it.
 
 The view is held to the flat netlist by checks/view_correlation.py, pin by pin, for each class of
-boundary path (checks/README.rst).
+boundary path (checks/README.rst). The constraints count the top's port delays from the register
+nearest the mean clock arrival, and in the flat netlist that mean takes in the tiles' registers, so
+the run through the views for this comparison moves its port delays to the flat run's reference
+register. The lumped wire behind a tile pin is not modelled, which matters where an output's
+buffer sits far from its pin (runs/view-correlation-3.rst).
 
 Size and lane count
 -------------------
