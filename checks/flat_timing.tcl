@@ -143,8 +143,10 @@ proc flat_references {path} {
 }
 
 # Move every port delay of a clock in shifts by that clock's {early late}
-# shift: an input's late launch and an output's early capture for setup, and
-# the other two for hold. Each delay is set again without -add_delay, which
+# shift. OpenSTA takes the reference pin's late arrival for a -max delay and
+# its early arrival for a -min delay, of an output as of an input, so each
+# -max delay moves by the late shift and each -min delay by the early one.
+# Each delay is set again without -add_delay, which
 # replaces its value. With -add_delay the larger of the two would stay, and
 # OpenSTA cannot unset an input delay that has a reference pin.
 proc shift_port_delays {sdc shifts} {
@@ -160,7 +162,7 @@ proc shift_port_delays {sdc shifts} {
         }
         if {[dict exists $shifts $clock] && [string match "*-reference_pin*" $rest]} {
             lassign [dict get $shifts $clock] early late
-            set shift [dict get [dict create input,max $late input,min $early output,max [expr {-$early}] output,min [expr {-$late}]] $direction,$side]
+            set shift [dict get [dict create input,max $late input,min $early output,max [expr {-$late}] output,min [expr {-$early}]] $direction,$side]
             set value [expr {$value + $shift}]
         }
         dict lappend replays $direction,$port [list $command $value $clock $rest]

@@ -4,7 +4,8 @@ view-correlation-3: early pin capacitance in the view, one port reference in the
 This run builds the fixes of causes 1 and 3 of view-correlation-2 and measures them on build B1
 (sign-off out folders vru_top-s12 and vru_tile-s12b). The tile's views were written again from
 B1's routed tile database and SPEF, one openroad session per corner, by the scripts of commit
-75c5096. The comparison ran with the checks of commit efee60b.
+75c5096. The comparison ran with the checks of commit efee60b and the output shift corrected after
+it.
 
 Cause 1: one pin capacitance
 ----------------------------
@@ -32,11 +33,16 @@ Cause 3: port delays from different registers
 The constraints stay as they are. flat_timing.tcl writes in each session's summary the register
 from which the constraints count each clock's port delays, with its early and late clock arrival.
 A run through the views with ``--reference`` moves each of its port delays by the difference to
-the flat run's reference: an input's ``-max`` and an output's ``-min`` by the difference of the late
-arrivals, the other two by that of the early ones. Each delay is set again without ``-add_delay``,
-because with it OpenSTA keeps the larger of the old and the new value (a first try left 1,322 of the
-2,644 delays unmoved, and the session failed on it), and the sign-off SDC library refuses to unset
-an input delay that has a reference pin. The session writes the delays as the timer holds them
+the flat run's reference: a ``-max`` delay by the difference of the late arrivals and a ``-min``
+delay by that of the early ones, at inputs and outputs alike. A first version moved an output's
+``-max`` delay by the early difference and its ``-min`` by the late one, as if the reference were
+the capturing clock. It left the outputs on clk 6.0 ps harsher than flat at SS and 3.2 ps at FF in
+both checks (res_valid, cmd_ready, elem_ready and scan_out[0] among them), which is the difference
+between the late and the early shift, so OpenSTA takes the reference's late arrival for a ``-max``
+output delay too. Each delay is set again without ``-add_delay``, because with it OpenSTA keeps the
+larger of the old and the new value (a first try left 1,322 of the 2,644 delays unmoved, and the
+session failed on it), and the sign-off SDC library refuses to unset an input delay that has a
+reference pin. The session writes the delays as the timer holds them
 (shifted.sdc) and fails where one is not as moved. ``make view-pins-aligned`` makes this run and
 ``make view-correlation`` compares with it. ``make view-pins`` keeps the top's own references,
 because tile-budgets measures the top as its flow times it. view_correlation.py lists both
@@ -86,7 +92,19 @@ SS hold, 11.0 ps (96.3 against 107.3 ps). It is now u_tile_7/lane_sum[33] in fun
 
 The top's worst slacks through the views now match the flat run's: +1.2 ps setup and +12.0 ps hold
 at SS and +161.2 ps setup at FF in both, and +5.9 ps hold at FF against +5.6 ps flat. With the
-top's own references the setup at SS stays +17.5 ps.
+top's own references the setup at SS stays +17.5 ps. The slack at each of the top's 1,295 ports
+(clocks left out) was also compared in func, in a copy of the flat timing script that lists them:
+
+=========  =============================  =============================
+Check      Own references, view - flat    Flat references, view - flat
+=========  =============================  =============================
+SS setup   -16.3 to +17.6 ps              0.0 to +1.3 ps
+SS hold    -11.5 to +10.3 ps              -1.2 to 0.0 ps
+FF setup   -7.7 to +8.4 ps                0.0 to +0.7 ps
+FF hold    -5.3 to +4.5 ps                -0.8 to 0.0 ps
+=========  =============================  =============================
+
+The largest remainders are at scan_in ports, which drive tile pins.
 
 Only the lane sums stay beyond the tolerance, which is cause 2 (their output buffers sit away from
 their pins), and ``make view-correlation`` fails on them::
@@ -114,8 +132,6 @@ Not run
 The fix of cause 2 needs a new tile build and was not made. The typical view was written but not
 compared, since flat timing runs at SS and FF only. The top's views were not written again over the
 new tile views, and the committed views in views/ were not renewed, so they lack the ranges until
-the next build writes them. The shift of an output's delay takes the early arrival for setup and
-the late one for hold, on the assumption that the timer captures there. This was not checked on a
-top output: the worst setup path that matches the flat run is an input path (res_ready into the
-result FIFO's clock gate in both runs). The top's own sign-off still counts its port delays from
-the top-only reference, as the constraints set it.
+the next build writes them. The port comparison above ran in func only, with a copy of the script
+that is not committed. The top's own sign-off still counts its port delays from the top-only
+reference, as the constraints set it.
