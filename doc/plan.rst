@@ -514,6 +514,11 @@ uncertainty, budget or exception, and flow/liberty_tables.py writes the results 
 - an output's capacitance is 0. The model gave it the tile's own wire to the port, which the top's
   timer added to the load that indexes the tables, although the tables already hold that wire.
 
+An output's tables are built with the load lumped at the pin, which is right only where the
+output's driver stands at the pin. The tile's flow therefore places every output port buffer beside
+its pin after global placement (flow/scripts/port_buffers.tcl), so that the wire from the register
+to the buffer lies inside the arc and the buffer drives the pin directly.
+
 Beside each view the session writes the mean clock arrival at the tile's registers from its clock
 pin, midway between early and late as the port budgets count it (183.1 ps at SS). The tile
 budgets are compared with the routed top from it (checks/tile_budgets.py), and the top's clock

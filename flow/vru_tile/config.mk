@@ -46,6 +46,7 @@ export MAX_ROUTING_LAYER = M6
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/place_check.tcl
 export PLACE_DENSITY ?= 0.60
+export PRE_RESIZE_TCL = $(TILE_SCRIPTS)/port_buffers.tcl
 export POST_RESIZE_TCL = $(TILE_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_SCRIPTS)/place_report.tcl
 
