@@ -92,6 +92,7 @@ top B1 ECO            extracted (flow)  +17.0     0         +5.9      -         
 top C1 read fence     clock tree        +4.4      -         -6.0      -           -      -         top-fence-2
 top C2 channel        global route      +10.0     -         -8.0      0           -      -         top-fence-2
 top C2 channel        detailed route    -         -         -         -           2      -         top-fence-2
+tile O1 outputs       sign-off          +29.9     0         +7.1      -           0      2,051     tile-outputs-1
 ====================  ================  ========  ========  ========  ==========  =====  ========  ========================
 
 The bench and mutant runs are in function-1 to function-3, the lane count in lanes-1, the tile's
@@ -111,4 +112,6 @@ and F2 fence the sequencer and the result FIFO (top-fence-1): F1, with the FIFO'
 was stopped in detailed routing, and F2, at 35%, is the flow of commit 085fab8 through sign-off. The
 rows B1 set the tile's budgets as windows and time the tiles in the top's flow through budget
 views (tile-budgets-2); up to the ECO their slack is against the budgets, and the ECO's row is the
-final report through the tile's own views. Its sign-off failed on routing (3 markers) and slew.
+final report through the tile's own views. Its sign-off failed on routing (3 markers) and slew. The
+row O1 places the tile's output port buffers at their pins (tile-outputs-1). Its sign-off failed
+only on the rebuilt check, because the committed views are still B1's.
