@@ -86,7 +86,8 @@ stage1_big_sign) to the node's (node_a[53] to stage1_shifted_a[31]). Its worst h
 same in both, lane_valid to lane.accumulate_tag[0][6], an input path that the fix does not touch.
 
 The stage spread of the flow's report moved from 50.2 to 51.5 ps in the lane adder and from 57.0
-to 57.3 ps in the node adder.
+to 57.3 ps in the node adder. make check-floorplan-tile and make check-layout-tile pass on the new
+database (stage spread 40.0 ps in the lane adder and 56.7 ps in the node adder, utilization 59.10%).
 
 The tile's sign-off (signoff run signoff/vru_tile.toml --out build/signoff/vru_tile-out -j 6) passed
 28 checks and failed one:
