@@ -15,8 +15,9 @@ inverter on one side and the fixed pin on the other, and it was pulled to the pi
 buffer shares its input net with the four accumulator registers and the hold register, since the
 adder's result feeds them as well as the port. Any place between that net's box and the pin gives
 the same length, and the placer left each buffer at the south side of the box, 17 to 40 um (a median
-34 um) from its pin, counted along x and y. The legalizer and the later stages kept them there (output275 of lane_sum_flags[1] at 37.7,
-26.6 um after global placement and 36.8, 26.7 um on the routed tile, for its pin at 26.8, 0.1 um).
+34 um) from its pin, counted along x and y. The legalizer and the later stages kept them there
+(output275 of lane_sum_flags[1] at 37.7, 26.6 um after global placement and 36.8, 26.7 um on the
+routed tile, for its pin at 26.8, 0.1 um).
 lane_sum_valid, whose inverter drives the buffer alone, stood beside its pin like the node sums'.
 
 The tile's view builds each output's arcs with a lumped load at the pin, so the 1 kohm of route
