@@ -40,13 +40,13 @@ which made the worst lane sum path (lane_sum[6] at SS) 26.6 ps longer, with 136.
 The run
 -------
 
-Both builds ran make tile-final with 6 threads. The first, of the unchanged flow (commit 7418371)
-in an empty cache, repeated build B1's tile exactly: the same final netlist and SPEF, and the same
+Both builds ran make tile-final with 6 threads. The first, of the unchanged flow (commit 7418371) in
+an empty cache, repeated build B1's tile exactly: the same final netlist and SPEF, and the same
 figures. The second, with the fix, ran every stage again, since config.mk changed, in 22 minutes
 from synthesis to GDS. Global placement was the same in both. The script's comment was reworded
-after this build; its commands are the ones that ran. Detailed routing ended with 0 violations. The views were written
-from the new database (make -C flow/vru_top views, and the tile's copies in build/handoff) but not
-committed.
+after this build; its commands are the ones that ran. Detailed routing ended with 0 violations. The
+views were written from the new database (make -C flow/vru_top views, and the tile's copies in
+build/handoff) but not committed.
 
 Resistance of the route from each output buffer to its pin, from the flow's SPEF of the routed tile
 (6_final.spef). Sign-off's SS extraction gives the same figures for both.
