@@ -92,6 +92,9 @@ top B1 ECO            extracted (flow)  +17.0     0         +5.9      -         
 top C1 read fence     clock tree        +4.4      -         -6.0      -           -      -         top-fence-2
 top C2 channel        global route      +10.0     -         -8.0      0           -      -         top-fence-2
 top C2 channel        detailed route    -         -         -         -           2      -         top-fence-2
+top C2 ECO 1          extracted (flow)  -37.0     -         +4.8      -           0      -         top-fence-3
+top C2 ECO 2          extracted (flow)  +14.5     -         +5.5      -           0      -         top-fence-3
+top C2 ECO 2          sign-off          +12.1     0         +5.5      -           0      -         top-fence-3
 tile O1 outputs       sign-off          +29.9     0         +7.1      -           0      2,051     tile-outputs-1
 ====================  ================  ========  ========  ========  ==========  =====  ========  ========================
 
@@ -114,4 +117,6 @@ rows B1 set the tile's budgets as windows and time the tiles in the top's flow t
 views (tile-budgets-2); up to the ECO their slack is against the budgets, and the ECO's row is the
 final report through the tile's own views. Its sign-off failed on routing (3 markers) and slew. The
 row O1 places the tile's output port buffers at their pins (tile-outputs-1). Its sign-off failed
-only on the rebuilt check, because the committed views are still B1's.
+only on the rebuilt check, because the committed views are still B1's. The rows C2 ECO finish C2's
+ECO with every signal net routed again (top-fence-3): ECO 1 put slew buffers at far groups only, ECO 2
+also at the driver. ECO 2's sign-off failed on one pin's slew (333 ps).
