@@ -47,12 +47,14 @@ proc eco_hold_buffer {pin_name master} {
 # Buffers behind a driver pin. A tile's output is slow because the tile
 # drives it weakly, so one buffer goes at the driver and drives every load.
 # A top cell's net is slow because of its wire: its loads are gathered into
-# groups, each within ECO_SLEW_GROUP_SPAN um of the farthest load not yet
-# taken, and each group gets a buffer at its loads' median, except a group
-# that lies that close to the driver, which stays on it. A buffer at the
-# driver then drives what is left of the net. In build B1 one
-# buffer halfway to the farthest load put the read pointer's buffer 40 um
-# from 36 of its 37 loads, and sign-off read 361 ps at them.
+# groups of at most ECO_SLEW_GROUP_SIZE loads, each within
+# ECO_SLEW_GROUP_SPAN um of the farthest load not yet taken, and each group
+# gets a buffer at its loads' median, except the first group that lies that
+# close to the driver, which stays on it. A buffer at the driver then drives
+# what is left of the net. In build B1 one buffer halfway to the farthest
+# load put the read pointer's buffer 40 um from 36 of its 37 loads, and
+# sign-off read 361 ps at them. Without a size limit, one buffer at the
+# driver of a scan-enable net kept 73 loads and reached 336 ps (build rb).
 proc eco_slew_buffer {pin_name master} {
   set driver [get_pins $pin_name]
   set net [get_nets -of_objects $driver]
@@ -63,6 +65,7 @@ proc eco_slew_buffer {pin_name master} {
   }
   lassign $location x y
   set span $::env(ECO_SLEW_GROUP_SPAN)
+  set size $::env(ECO_SLEW_GROUP_SIZE)
   set loads {}
   foreach load [get_pins -of_objects $net -filter "direction == input"] {
     set name [get_full_name $load]
@@ -71,25 +74,33 @@ proc eco_slew_buffer {pin_name master} {
   }
   set loads [lsort -real -decreasing -index 3 [lsort -index 0 $loads]]
   set buffers {}
+  set kept 0
   while {[llength $loads]} {
     lassign [lindex $loads 0] seed seed_x seed_y
-    set group {}
+    set near {}
     set rest {}
     foreach load $loads {
       lassign $load name load_x load_y
-      if {abs($load_x - $seed_x) + abs($load_y - $seed_y) <= $span} {
-        lappend group $load
+      set distance [expr {abs($load_x - $seed_x) + abs($load_y - $seed_y)}]
+      if {$distance <= $span} {
+        lappend near [list {*}$load $distance]
       } else {
         lappend rest $load
       }
     }
-    set loads $rest
+
+    # Take the loads nearest the seed, and leave the others for later groups
+    set near [lsort -real -increasing -index 4 $near]
+    set group [lmap load [lrange $near 0 [expr {$size - 1}]] {lrange $load 0 3}]
+    set loads [lsort -real -decreasing -index 3 \
+      [concat $rest [lmap load [lrange $near $size end] {lrange $load 0 3}]]]
     set xs [lsort -real [lmap load $group {lindex $load 1}]]
     set ys [lsort -real [lmap load $group {lindex $load 2}]]
     set middle [expr {[llength $group] / 2}]
     set group_x [lindex $xs $middle]
     set group_y [lindex $ys $middle]
-    if {abs($group_x - $x) + abs($group_y - $y) <= $span} {
+    if {!$kept && abs($group_x - $x) + abs($group_y - $y) <= $span} {
+      set kept 1
       continue
     }
     set pins [get_pins [lmap load $group {lindex $load 0}]]

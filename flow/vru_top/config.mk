@@ -164,6 +164,7 @@ export ECO_MAX_SWAPS = 30
 export ECO_SLEW_LIMIT = 260
 export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
 export ECO_SLEW_GROUP_SPAN = 25
+export ECO_SLEW_GROUP_SIZE = 16
 # Detailed route stops after 30 iterations. With the budget views and the
 # tile clock alignment, 4 markers beside tile 15's west edge were left from
 # the 41st iteration on, and the 51st ran for over ten minutes on them
