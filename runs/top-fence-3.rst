@@ -78,8 +78,8 @@ sign-off samples, LVS, IR and the other timing checks pass (30 checks). Electric
 _08639_/B is the OR of the lane sum flags that tile 13's lane_sum_flags[1] drives. No chooser saw
 it above 260 ps: round 2's full route moved it. Its driver is the tile's own output, whose buffer
 sat about 1 kohm from the pin inside the tile, the fault that runs/tile-outputs-1.rst removes.
-The verdict is SIGNOFF FAIL vru_top, failed: electrical. The committed top views were still top-fence-1's, and the tile's
-views B1's.
+The verdict is SIGNOFF FAIL vru_top, failed: electrical. The committed top views were still
+top-fence-1's, and the tile's views B1's.
 
 Not run
 -------
