@@ -96,6 +96,14 @@ top C2 ECO 1          extracted (flow)  -37.0     -         +4.8      -         
 top C2 ECO 2          extracted (flow)  +14.5     -         +5.5      -           0      -         top-fence-3
 top C2 ECO 2          sign-off          +12.1     0         +5.5      -           0      -         top-fence-3
 tile O1 outputs       sign-off          +29.9     0         +7.1      -           0      2,051     tile-outputs-1
+tile rb closure        sign-off          +29.9     0         +7.1      -           0      2,051     closure-build-1
+top rb closure        placement         +26.2     0         -         -           -      -         closure-build-1
+top rb closure        clock tree        +6.6      -         -4.9      -           -      -         closure-build-1
+top rb closure        global route      -16.8     -         -13.2     -           -      -         closure-build-1
+top rb closure        detailed route    -         -         -         -           1      -         closure-build-1
+top rb closure        extracted (flow)  +13.2     -         -1.0      -           0      -         closure-build-1
+top rb closure        sign-off          +9.6      0         +2.2      -           0      3,622     closure-build-1
+top rb closure        flat timing       -2.5      -         +2.2      -           -      -         closure-build-1
 ====================  ================  ========  ========  ========  ==========  =====  ========  ========================
 
 The bench and mutant runs are in function-1 to function-3, the lane count in lanes-1, the tile's
@@ -119,4 +127,6 @@ final report through the tile's own views. Its sign-off failed on routing (3 mar
 row O1 places the tile's output port buffers at their pins (tile-outputs-1). Its sign-off failed
 only on the rebuilt check, because the committed views are still B1's. The rows C2 ECO finish C2's
 ECO with every signal net routed again (top-fence-3): ECO 1 put slew buffers at far groups only, ECO 2
-also at the driver. ECO 2's sign-off failed on one pin's slew (333 ps).
+also at the driver. ECO 2's sign-off failed on one pin's slew (333 ps). The rows rb closure are the build of both levels
+from an empty cache with the corrected views and the ECO of commit b6f2280 (closure-build-1); up to
+the ECO the top's slack is against the budget views.
