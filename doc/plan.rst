@@ -430,9 +430,17 @@ their setup slack has room, and slew with a buffer on each slow net: at the driv
 weak output is the cause, halfway to the farthest load where the top's wire is. The new buffers
 are placed beside the pins, every other cell held in place, and only the nets that they touch are
 routed again (runs/top-eco-2.rst). A hold path from a data input port gets 4 ps more margin than
-the others, because the port budgets count from the mean clock arrival at the registers, and
-through the tile's views that mean holds the tiles' clock pins, while in the netlist of both levels
-it holds every register of the tiles, which are clocked earlier than the top's (runs/top-eco-3.rst).
+the others (runs/top-eco-3.rst). The port budgets count from the register nearest the mean clock
+arrival. Through the tile's views that mean holds only the top's registers, while in the netlist of
+both levels it holds every register of the tiles as well. The ECO therefore places that reference
+as the netlist of both levels would (each tile's registers at its clock pin plus the view's mean
+register latency), and a setup path from a data input of clk gets the shift to it as more setup
+floor, at least 17 ps: in closure-build-1 the reference was 12.6 ps later at SS there, and a path
+from res_ready that had +14.0 ps through the views missed flat by 2.5 ps. The ECO also measures each tile pin as
+the tile budgets' check does, against the tile's clock midway between early and late, and gives a
+pin within 3 ps of its earliest budget a hold buffer: at the pin for an input, at the load that
+asks it to hold longest for an output (closure-build-1 missed three such pins by up to 6.8 ps at
+SS, where the ECO's own hold slack was met).
 
 Power
 -----

@@ -22,6 +22,9 @@
 #    parasitics here, and the net that lost a load drops its own, so the
 #    data paths look faster than they will be: the estimate errs on the
 #    safe side.
+# 3b. Tile budgets: hold buffers at the tile pins that the tile budgets'
+#    check would find under their earliest budget
+#    (flow/scripts/top_eco_budgets.tcl).
 # 4. Hold at endpoints without that room: the clocks leave too narrow a
 #    window, so the clock is the cause, and its cells are swapped.
 # 5. Slew: a buffer behind the driver of each net whose slew at a load
@@ -160,6 +163,102 @@ proc twin {inst from to} {
 
 report_corners "before"
 
+# The port reference of the netlist of both levels. The port budgets count
+# from the register nearest the mean clock arrival. Here the tiles are
+# timed by their views, so that mean and register are the top's own; in the
+# netlist of both levels the mean takes in every register of the tiles,
+# each clocked at its tile's clock pin plus the tile's mean register
+# latency (the view's .latency file). A later reference delays every input
+# of clk, so a setup path from one gets more setup floor: the shift
+# estimated here, and at least ECO_PORT_SETUP_MARGIN. In build
+# closure-build-1 flat timing moved the reference 12.6 ps later at SS, and
+# a path from res_ready had +14.0 ps here and -2.5 ps in the netlist of both
+# levels; on the routed database of the same flow this estimate gave
+# +5.5 ps, since a view's mean latency is taken at a 40 ps clock slew. A
+# later reference also asks the outputs of clk to hold that much longer;
+# the ECO places no buffer at a port, so that is left to the flat timing.
+proc tile_registers {corner} {
+  set path $::env(TILE_BUDGET_VIEWS)/vru_tile_${corner}.lib.latency
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp {registers (\d+) .*mean_ps ([-0-9.]+)} $text -> count latency]} {
+    error "ECO: no register count and mean latency in $path"
+  }
+  return [list $count $latency]
+}
+
+proc mid_arrival {pin clock corner} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals $clock $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
+}
+
+proc reference_shift {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set reference ""
+  foreach key [array names ::clock_arrival::chosen "$clock,*"] {
+    set reference $::clock_arrival::chosen($key)
+  }
+  if {$reference eq ""} {
+    error "ECO: the constraints chose no port reference of $clock"
+  }
+  set shift 0.0
+  foreach corner $::env(CORNERS) {
+    lassign [tile_registers $corner] count latency
+    set sum 0.0
+    set sinks 0
+    dict for {pin corners} $pins {
+      if {[dict exists $corners $corner]} {
+        set sum [expr {$sum + [sta::time_sta_ui [dict get $corners $corner]]}]
+        incr sinks
+      }
+    }
+    set top_sinks $sinks
+    set tiles 0
+    foreach tile [get_cells -quiet u_tile_*] {
+      set arrival [mid_arrival [get_pins [get_full_name $tile]/clk] $clock $corner]
+      if {$arrival eq ""} {
+        continue
+      }
+      set sum [expr {$sum + $count * ($arrival + $latency)}]
+      incr sinks $count
+      incr tiles
+    }
+    set at [mid_arrival $reference $clock $corner]
+    if {!$top_sinks || !$tiles || $at eq ""} {
+      error "ECO: cannot place the port reference of $clock at corner $corner"
+    }
+    set flat [expr {$sum / $sinks}]
+    puts [format "ECO port reference of %s, corner %s: %s at %.1f ps; mean over %d top registers and %d tiles of %d: %.1f ps, %+.1f ps" \
+      $clock $corner [get_full_name $reference] $at $top_sinks $tiles $count $flat [expr {$flat - $at}]]
+    set shift [expr {max($shift, $flat - $at)}]
+  }
+  return $shift
+}
+set port_shift [expr {max($::env(ECO_PORT_SETUP_MARGIN), [reference_shift clk])}]
+puts [format "ECO: paths from the data inputs of clk get %.1f ps more setup floor" $port_shift]
+
+set data_ports {}
+foreach port [all_inputs -no_clocks] {
+  lappend data_ports [get_full_name $port]
+}
+
+# Whether a path end is timed against clk and starts at a data input port
+proc from_clock_input {end} {
+  if {[$end target_clk] eq "NULL" || [get_name [$end target_clk]] ne "clk"} {
+    return 0
+  }
+  foreach path_pin [[$end path] pins] {
+    if {[get_full_name $path_pin] in $::data_ports} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The changes, in the order in which they are made
 set changes {}
 
@@ -265,17 +364,21 @@ proc record_swap {inst from to} {
 # stays where it raises the endpoint's setup slack by 0.3 ps and the hold
 # slack of the paths through the cell stays at the margin or where it was.
 set setup_ends {}
-foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_floor] {
-  lappend setup_ends [list [$end pin] [get_full_name [$end pin]] [data_cells [$end path]]]
+foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 500 -endpoint_path_count 1 \
+  -slack_max [expr {$setup_floor + $port_shift}]] {
+  set floor [expr {[from_clock_input $end] ? $setup_floor + $port_shift : $setup_floor}]
+  if {[sta::time_sta_ui [$end slack]] < $floor} {
+    lappend setup_ends [list [$end pin] [get_full_name [$end pin]] [data_cells [$end path]] $floor]
+  }
 }
-puts "ECO: [llength $setup_ends] endpoints under the setup floor of $setup_floor ps"
+puts "ECO: [llength $setup_ends] endpoints under the setup floor of $setup_floor ps, [format %.1f $port_shift] ps more from a data input of clk"
 set data_swaps 0
 foreach entry $setup_ends {
-  lassign $entry pin end_name cells
+  lassign $entry pin end_name cells floor
   set slack [pin_slack $pin max]
   foreach cell $cells {
     lassign $cell inst out_pin
-    if {$slack >= $setup_floor} {
+    if {$slack >= $floor} {
       break
     }
     set other [twin $inst L SL]
@@ -309,8 +412,8 @@ report_corners "after the data paths' setup"
 # the worst setup slack of the design falls.
 set clock_swaps 0
 foreach entry $setup_ends {
-  lassign $entry pin end_name
-  if {[pin_slack $pin max] >= $setup_floor} {
+  lassign $entry pin end_name cells floor
+  if {[pin_slack $pin max] >= $floor} {
     continue
   }
   set end [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] 0]
@@ -324,7 +427,7 @@ foreach entry $setup_ends {
   }
   foreach item $candidates {
     set slack [pin_slack $pin max]
-    if {$slack >= $setup_floor || $clock_swaps >= $max_swaps} {
+    if {$slack >= $floor || $clock_swaps >= $max_swaps} {
       break
     }
     lassign $item inst from to
@@ -350,23 +453,15 @@ foreach entry $setup_ends {
         [$inst getName] [$other getName] $end_name $slack $after $hold $new_hold $setup $new_setup]
     }
   }
-  if {[pin_slack $pin max] < $setup_floor} {
+  if {[pin_slack $pin max] < $floor} {
     puts [format "ECO setup: %s stays at %.1f ps" $end_name [pin_slack $pin max]]
   }
 }
 report_corners "after the clock's setup"
 
-# The hold margin of an endpoint. The port budgets count from the mean
-# clock arrival at the registers. Here the tiles are timed by their views,
-# so that mean holds the tiles' clock pins; in the netlist of both levels it
-# holds every register of the tiles, which are clocked earlier than the
-# top's. A hold path from a data input port is therefore ECO_PORT_HOLD_MARGIN
-# ps worse in that netlist than here, and gets that much more margin.
-set data_ports {}
-foreach port [all_inputs -no_clocks] {
-  lappend data_ports [get_full_name $port]
-}
-
+# The hold margin of an endpoint. A hold path from a data input port gets
+# ECO_PORT_HOLD_MARGIN ps more, for a port reference of the netlist of both
+# levels earlier than the top's own (runs/eco-checks-1.rst).
 proc end_margin {end} {
   foreach path_pin [[$end path] pins] {
     if {[get_full_name $path_pin] in $::data_ports} {
@@ -375,12 +470,13 @@ proc end_margin {end} {
   }
   return $::margin
 }
+set end_margin_max [expr {$margin + $port_margin}]
 
 # Hold buffers in front of the endpoints under their margin, where the
 # endpoint's setup slack has the room
 set hold_ends {}
 foreach end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 5000 -endpoint_path_count 1 \
-  -slack_max [expr {$margin + $port_margin}]] {
+  -slack_max $end_margin_max] {
   set end_margin [end_margin $end]
   if {[sta::time_sta_ui [$end slack]] < $end_margin} {
     lappend hold_ends [list [$end pin] [get_full_name [$end pin]] $end_margin]
@@ -415,6 +511,11 @@ foreach entry $hold_ends {
 }
 report_corners "after the hold buffers"
 
+# Hold buffers at the tile pins under their earliest budgets, as the tile
+# budgets' check measures them
+source $::env(TOP_SCRIPTS)/top_eco_budgets.tcl
+report_corners "after the budget buffers"
+
 # Hold at the endpoints without setup room: the launch and capture
 # clocks leave too narrow a window, so the clock is the cause. The capture
 # clock's cells go from LVT to SLVT (an earlier capture) and the launch
@@ -428,7 +529,7 @@ while {[llength $clock_bound] && $clock_swaps < $max_swaps} {
   set setup [worst max]
   set ends {}
   foreach end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max [expr {$margin + $port_margin}]] {
+    -slack_max $end_margin_max] {
     if {[get_full_name [$end pin]] ni $clock_bound || [sta::time_sta_ui [$end slack]] >= [end_margin $end]} {
       continue
     }
@@ -482,17 +583,21 @@ while {[llength $clock_bound] && $clock_swaps < $max_swaps} {
 }
 report_corners "after"
 foreach end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 50 -endpoint_path_count 1 \
-  -slack_max [expr {$margin + $port_margin}]] {
+  -slack_max $end_margin_max] {
   set end_margin [end_margin $end]
   if {[sta::time_sta_ui [$end slack]] < $end_margin} {
     puts [format "ECO: hold stays under the margin of %.1f ps at %s, %.1f ps" $end_margin [get_full_name [$end pin]] \
       [sta::time_sta_ui [$end slack]]]
   }
 }
-foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_floor] {
+foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 -endpoint_path_count 1 \
+  -slack_max [expr {$setup_floor + $port_shift}]] {
+  if {[sta::time_sta_ui [$end slack]] >= ([from_clock_input $end] ? $setup_floor + $port_shift : $setup_floor)} {
+    continue
+  }
   puts [format "ECO: setup stays under the floor at %s, %.1f ps" [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]]
 }
-puts "ECO: $data_swaps setup swaps on data paths, $clock_swaps clock swaps, $hold_buffers hold buffers"
+puts "ECO: $data_swaps setup swaps on data paths, $clock_swaps clock swaps, $hold_buffers hold buffers, $budget_buffers budget buffers"
 
 # Buffers behind the drivers of nets whose slew exceeds the limit at a
 # load. The new nets of step 1 count their pin loads only, so their slews

@@ -224,12 +224,15 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
 # pinned thread count too, 14 as in top-eco-2, so that it repeats.
 ECO_CORES = 14
 ECO_SETTINGS = ECO_ROUTE_END_ITERATION ECO_HOLD_MARGIN ECO_ROUND2_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CHAIN ECO_HOLD_BUFFER ECO_SETUP_FLOOR ECO_MAX_SWAPS \
-  ECO_SLEW_LIMIT ECO_SLEW_BUFFER ECO_SLEW_GROUP_SPAN ECO_SLEW_GROUP_SIZE ECO_REROUTE_NETS ECO_REROUTE_PINS ECO_ROUTE_ALL RCX_RULES
+  ECO_SLEW_LIMIT ECO_SLEW_BUFFER ECO_SLEW_GROUP_SPAN ECO_SLEW_GROUP_SIZE ECO_REROUTE_NETS ECO_REROUTE_PINS ECO_ROUTE_ALL RCX_RULES \
+  ECO_BUDGET_MARGIN ECO_BUDGET_SETUP_ROOM ECO_TILE_SDC ECO_PORT_SETUP_MARGIN
 
 $(STAMPS)/eco.sha: $(TOP_RESULTS)/5_3_fillcell.odb FORCE
 	$(call update_stamp,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.sdc $(PROJECT_DIR)/constraints/vru_top_flow.sdc \
 	  $(BUDGET_VIEWS)/vru_tile_slow.lib $(BUDGET_VIEWS)/vru_tile_fast.lib \
-	  $(addprefix $(SCRIPTS)/,top_eco.tcl top_eco_apply.tcl top_eco_place.tcl top_net_names.tcl top_route_setup.tcl top_fence_procs.tcl), \
+	  $(BUDGET_VIEWS)/vru_tile_slow.lib.latency $(BUDGET_VIEWS)/vru_tile_fast.lib.latency \
+	  $(TILE_SDC) $(PROJECT_DIR)/checks/tile_budgets.py \
+	  $(addprefix $(SCRIPTS)/,top_eco.tcl top_eco_budgets.tcl top_eco_apply.tcl top_eco_place.tcl top_net_names.tcl top_route_setup.tcl top_fence_procs.tcl), \
   $(call top_values,$(ECO_SETTINGS)); echo threads $(ECO_CORES))
 
 eco: $(TOP_RESULTS)/5_route.odb

@@ -156,6 +156,11 @@ export ECO_ROUND2_HOLD_MARGIN = 2
 # u_sequencer.u_result_fifo.out_valid held by +3.1 ps here and by -0.3 ps
 # there (runs/eco-checks-1.rst). Such endpoints get 4 ps more margin.
 export ECO_PORT_HOLD_MARGIN = 4
+# A setup path from a data input of clk gets at least 17 ps more floor, or
+# the ECO's own estimate of the shift of the port reference where that is
+# more (flow/scripts/top_eco.tcl): in build closure-build-1 a path from
+# res_ready had +14.0 ps through the views and -2.5 ps flat, 16.5 ps apart.
+export ECO_PORT_SETUP_MARGIN = 17
 export ECO_HOLD_SETUP_ROOM = 40
 export ECO_HOLD_CHAIN = 3
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
@@ -165,6 +170,17 @@ export ECO_SLEW_LIMIT = 260
 export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
 export ECO_SLEW_GROUP_SPAN = 25
 export ECO_SLEW_GROUP_SIZE = 16
+# Tile pins that the tile budgets' check would find within 3 ps of their
+# earliest budget get hold buffers (flow/scripts/top_eco_budgets.tcl): the
+# check takes the data's earliest arrival against the tile's clock midway
+# between early and late, with no credit for the clock path common to both
+# that the ECO's hold slack has, and in build closure-build-1 it failed
+# three pins by up to 6.8 ps at SS.
+export ECO_BUDGET_MARGIN = 3
+# A budget pin needs about one buffer (18 ps at the slow corner), so it
+# takes one where its setup slack has 25 ps of room.
+export ECO_BUDGET_SETUP_ROOM = 25
+export ECO_TILE_SDC = $(PROJECT_DIR)/constraints/vru_tile_flow.sdc
 # Detailed route stops after 30 iterations. With the budget views and the
 # tile clock alignment, 4 markers beside tile 15's west edge were left from
 # the 41st iteration on, and the 51st ran for over ten minutes on them
