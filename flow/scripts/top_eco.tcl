@@ -13,6 +13,8 @@
 # 1. Setup: LVT to SLVT swaps of the data-path cells of each endpoint
 #    under ECO_SETUP_FLOOR, where the hold slack through the cell stays at
 #    the margin. Swaps leave every wire valid.
+# 1b. Setup: a larger drive of a data-path cell where the swaps leave an
+#    endpoint under its floor. The cell is placed again.
 # 2. Setup, where the data path has no more to give: the launch clock is
 #    late or the capture clock early, so the clock is the cause. The hop
 #    registers beside u_tile_8 are clocked late against the tile, for one.
@@ -404,6 +406,84 @@ foreach entry $setup_ends {
 }
 report_corners "after the data paths' setup"
 
+# Setup, where the swaps leave an endpoint under its floor and the path's
+# cells are SLVT already: a larger drive of a data-path cell, of the same
+# function and threshold voltage, nearest the start first. The clock gates
+# of the result FIFO are clocked about 180 ps before the registers, so
+# their enables from res_ready had +2.3 ps through the views on build rb's
+# routed database, all SLVT (runs/closure-build-2.rst). A size stays where
+# it raises the endpoint's setup slack by 0.3 ps, the design's worst setup
+# slack does not fall, and the hold slack through the cell stays at the
+# margin or where it was. The cell is placed again in the apply session.
+proc drive_of {text} {
+  if {[string index $text 0] eq "p"} {
+    set text 0$text
+  }
+  return [string map {p .} $text]
+}
+
+proc larger_masters {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^(.+?)x(\d*p?\d+)(f?)_ASAP7_75t_([A-Z]+)$} [$master getName] -> base drive suffix vt]
+      || [regexp {^(DFF|SDF|DHL|DLL|ICG|TIE|FILL|TAP|DECAP)} $base]} {
+    return {}
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set found {}
+  foreach lib [$::db getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp {^(.+?)x(\d*p?\d+)(f?)_ASAP7_75t_([A-Z]+)$} [$other getName] -> other_base other_drive other_suffix other_vt]
+          || $other_base ne $base || $other_vt ne $vt || [drive_of $other_drive] <= [drive_of $drive]
+          || [lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} {
+        continue
+      }
+      lappend found [list [drive_of $other_drive] $other_suffix [$other getName] $other]
+    }
+  }
+  return [lmap entry [lsort -real -index 0 [lsort -index 1 $found]] {lindex $entry 3}]
+}
+
+proc record_size {inst from to} {
+  lappend ::changes [list eco_size [$inst getName] [$from getName] [$to getName]]
+}
+
+set sizes 0
+foreach entry $setup_ends {
+  lassign $entry pin end_name cells floor
+  set slack [pin_slack $pin max]
+  if {$slack >= $floor} {
+    continue
+  }
+  set end [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] 0]
+  foreach cell [data_cells [$end path]] {
+    lassign $cell inst out_pin
+    if {$slack >= $floor} {
+      break
+    }
+    foreach other [larger_masters $inst] {
+      set hold_before [through_hold $out_pin]
+      set setup [worst max]
+      set original [swap_master $inst $other]
+      set after [pin_slack $pin max]
+      set hold_after [through_hold $out_pin]
+      set new_setup [worst max]
+      if {$after >= $slack + 0.3 && $new_setup >= $setup - 0.05 && $hold_after >= min($hold_before, $margin)} {
+        record_size $inst $original $other
+        incr sizes
+        puts [format "ECO size %d: %s %s to %s, %s %.1f to %.1f ps, hold through it %.1f to %.1f ps" \
+          $sizes [$inst getName] [$original getName] [$other getName] $end_name $slack $after $hold_before $hold_after]
+        set slack $after
+        break
+      }
+      $inst swapMaster $original
+      puts [format "ECO size try: %s to %s, %s %.1f to %.1f ps, worst setup %.1f to %.1f ps, hold through it %.1f to %.1f ps, undone" \
+        [$inst getName] [$other getName] $end_name $slack $after $setup $new_setup $hold_before $hold_after]
+    }
+  }
+}
+puts "ECO: $sizes larger drives on data paths"
+report_corners "after the larger drives"
+
 # Setup, where the data path has no more to give: the launch clock is
 # late or the capture clock early, so the clock is the cause. The launch
 # clock's cells go from LVT to SLVT and the capture clock's from SLVT to
@@ -597,7 +677,7 @@ foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 
   }
   puts [format "ECO: setup stays under the floor at %s, %.1f ps" [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]]
 }
-puts "ECO: $data_swaps setup swaps on data paths, $clock_swaps clock swaps, $hold_buffers hold buffers, $budget_buffers budget buffers"
+puts "ECO: $data_swaps setup swaps on data paths, $sizes larger drives, $clock_swaps clock swaps, $hold_buffers hold buffers, $budget_buffers budget buffers"
 
 # Buffers behind the drivers of nets whose slew exceeds the limit at a
 # load. The new nets of step 1 count their pin loads only, so their slews

@@ -42,6 +42,17 @@ proc eco_swap {name from to} {
   incr ::swapped
 }
 
+# A larger drive: the cell is placed again beside its place, as a new
+# buffer is, and its nets are routed again
+proc eco_size {name from to} {
+  eco_swap $name $from $to
+  incr ::swapped -1
+  set inst [$::block findInst $name]
+  $inst setPlacementStatus PLACED
+  lappend ::buffers $name
+  incr ::sized
+}
+
 # The buffers' procedures of top_eco_place.tcl, with each new buffer kept
 rename eco_hold_buffer place_hold_buffer
 rename eco_slew_buffer place_slew_buffer
@@ -53,12 +64,13 @@ proc eco_slew_buffer {pin_name master} {
 }
 
 set swapped 0
+set sized 0
 set buffers {}
 
 # A round of swaps alone changes no wire
 set change_list $::env(OBJECTS_DIR)/[dict get $lists $round]
 set list_file [open $change_list]
-set buffered [regexp -line {^eco_(hold|slew)_buffer } [read $list_file]]
+set buffered [regexp -line {^eco_((hold|slew)_buffer|size) } [read $list_file]]
 close $list_file
 if {!$buffered} {
   source $change_list
@@ -78,7 +90,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 source $change_list
-puts "ECO: $swapped threshold-voltage swaps, [llength $buffers] buffers"
+puts "ECO: $swapped threshold-voltage swaps, $sized larger drives, [expr {[llength $buffers] - $sized}] buffers"
 # Keep a site free on each side of a new buffer
 set_placement_padding -instances [get_cells $buffers] -left 1 -right 1
 detailed_placement
