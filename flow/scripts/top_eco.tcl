@@ -30,7 +30,8 @@
 # 4. Hold at endpoints without that room: the clocks leave too narrow a
 #    window, so the clock is the cause, and its cells are swapped.
 # 5. Slew: a buffer behind the driver of each net whose slew at a load
-#    exceeds ECO_SLEW_LIMIT, placed at the driver. The tile's lane sums
+#    exceeds ECO_SLEW_LIMIT, placed at the driver, where the setup slack
+#    through the driver has ECO_SLEW_SETUP_ROOM. The tile's lane sums
 #    leave its south edge for the hop registers in the channel, and the
 #    tile's output drives that wire slowly.
 # Every clock-cell swap counts against ECO_MAX_SWAPS.
@@ -696,7 +697,25 @@ foreach line [split $report "\n"] {
     dict set slew_nets $net [list $pin_name $slew]
   }
 }
+# Worst setup slack of the paths through a pin, in ps
+proc through_setup {pin} {
+  set slack 1e30
+  foreach path [find_timing_paths -through $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set slack [expr {min($slack, [sta::time_sta_ui [$path slack]])}]
+  }
+  return $slack
+}
+
+# A net gets its buffers only where the setup slack through its driver has
+# ECO_SLEW_SETUP_ROOM: in build rb2 a round-2 pair of slew buffers on
+# u_sequencer.pending_read_pointer[1], chosen after the setup steps, added
+# about 190 ps to the scalar's path into u_spine.hop[15].b[16], which had
+# 45.6 ps through that driver, and the final report read -43.8 ps there
+# (runs/closure-build-2.rst). The slack after the buffers cannot be judged
+# here: the new nets and the net that lost its loads have no parasitics.
+set slew_room $::env(ECO_SLEW_SETUP_ROOM)
 set slew_buffers 0
+set slew_left 0
 dict for {net entry} $slew_nets {
   lassign $entry load slew
   set driver ""
@@ -709,12 +728,19 @@ dict for {net entry} $slew_nets {
     puts "ECO slew: $net has no driving pin, left at $slew ps at $load"
     continue
   }
+  set setup [through_setup [get_pins $driver]]
+  if {$setup < $slew_room} {
+    incr slew_left
+    puts [format "ECO slew: %s left at %s ps at %s, with %.1f ps of setup slack through its driver" $net $slew $load $setup]
+    continue
+  }
   set buffers [eco_slew_buffer $driver $slew_cell]
   lappend changes [list eco_slew_buffer $driver $slew_cell]
   incr slew_buffers [llength $buffers]
-  puts "ECO slew buffers [join $buffers {, }] behind $driver, $slew ps at $load"
+  puts [format "ECO slew buffers %s behind %s, %s ps at %s, %.1f ps of setup slack through it" \
+    [join $buffers {, }] $driver $slew $load $setup]
 }
-puts "ECO: $slew_buffers slew buffers"
+puts "ECO: $slew_buffers slew buffers, $slew_left nets left for their setup slack"
 
 set lists {1 5_4_eco_changes.tcl 2 5_6_eco_changes.tcl}
 set out [open $::env(OBJECTS_DIR)/[dict get $lists $round] w]

@@ -170,6 +170,11 @@ export ECO_SLEW_LIMIT = 260
 export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
 export ECO_SLEW_GROUP_SPAN = 25
 export ECO_SLEW_GROUP_SIZE = 16
+# A slew net gets buffers only where the setup slack through its driver has
+# 150 ps, what a buffer at the driver and one at a group took together in
+# build rb2 (62.9 and 124.6 ps at SS, runs/closure-build-2.rst); a net left
+# unbuffered stays under sign-off's 320 ps unless it was over it already.
+export ECO_SLEW_SETUP_ROOM = 150
 # Tile pins that the tile budgets' check would find within 3 ps of their
 # earliest budget get hold buffers (flow/scripts/top_eco_budgets.tcl): the
 # check takes the data's earliest arrival against the tile's clock midway
