@@ -104,6 +104,11 @@ top rb closure        detailed route    -         -         -         -         
 top rb closure        extracted (flow)  +13.2     -         -1.0      -           0      -         closure-build-1
 top rb closure        sign-off          +9.6      0         +2.2      -           0      3,622     closure-build-1
 top rb closure        flat timing       -2.5      -         +2.2      -           -      -         closure-build-1
+top rb2               global route      -16.8     -         -13.2     -           -      -         closure-build-2
+top rb2               detailed route    -         -         -         -           1      -         closure-build-2
+top rb2               extracted (flow)  -43.8     -         -1.5      -           0      -         closure-build-2
+top rb2               sign-off          -43.8     -78.8     +2.3      -           0      3,642     closure-build-2
+top rb2               flat timing       -43.8     -         +2.3      -           -      -         closure-build-2
 ====================  ================  ========  ========  ========  ==========  =====  ========  ========================
 
 The bench and mutant runs are in function-1 to function-3, the lane count in lanes-1, the tile's
@@ -129,4 +134,6 @@ only on the rebuilt check, because the committed views are still B1's. The rows 
 ECO with every signal net routed again (top-fence-3): ECO 1 put slew buffers at far groups only, ECO 2
 also at the driver. ECO 2's sign-off failed on one pin's slew (333 ps). The rows rb closure are the build of both levels
 from an empty cache with the corrected views and the ECO of commit b6f2280 (closure-build-1); up to
-the ECO the top's slack is against the budget views.
+the ECO the top's slack is against the budget views. The rows rb2 are the ECO of commit
+a9a254a on the routed top of a rebuild of commit 29c5eb9 (closure-build-2); its sign-off failed
+setup on hop 15, after round 2's slew buffers.

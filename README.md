@@ -32,6 +32,15 @@ views renewed from it (commit 2d6ea99), gave SIGNOFF PASS on the tile (29 checks
 (runs/closure-build-1.rst). Its flat timing fails at func SS by 2.5 ps on a port path of the top,
 and the tile budgets fail on three pins by up to 6.8 ps, both listed under Status.
 
+Main's head is not signed off. Its ECO answers those two misses (runs/closure-build-2.rst): a
+setup floor 17 ps higher on paths from the data inputs of clk, a larger drive where the swaps have
+nothing left, and hold buffers at tile pins measured as the tile budgets' check measures them. On
+the routed top of a rebuild of commit 29c5eb9 the ECO of commit a9a254a (build rb2) met the tile
+budgets and the view correlation, and the result FIFO's enables passed flat; but its sign-off
+failed setup by 43.8 ps on the scalar's path into hop 15, where round 2 put two slew buffers in
+series on the read pointer. Commit 89697da keeps slew buffers off nets without 150 ps of setup
+slack; it has not been built through routing. The committed views are still closure-build-1's.
+
 RTL freeze is declared. The RTL and the outline of both levels (doc/plan.rst, sections Floorplan and
 RTL freeze) are frozen from commit d475249 on, and a later RTL change needs a reason from a report,
 a review or a failing test. Line and branch coverage runs in CI from the freeze on.
@@ -94,12 +103,23 @@ clean build gave SIGNOFF PASS with the release bars on both levels in one run.
 
 Open. Sign-off measures none of these, and signoff/pending is empty:
 
-- Flat timing fails at func SS by 2.5 ps on 2 endpoints, the path from res_ready to the result
-  FIFO's clock gates (runs/closure-build-1.rst). The port delay counts from the register nearest
-  the mean clock arrival, which in the flat run is a tile's register 16 ps later than the top's
-  own reference. Sign-off and the ECO see the top's reference and about +14 ps on that path, and
-  the ECO mends setup only below +5 ps. The fix is to give the ECO that difference on port paths.
-- The tile budgets fail on three early checks at SS, by 6.8, 0.8 and 0.2 ps (make tile-budgets).
+- Flat timing fails at func SS by 2.5 ps on 2 endpoints in the signed-off build, the path from
+  res_ready to the result FIFO's clock gates (runs/closure-build-1.rst): the flat run's port
+  reference is a tile's register, 12.6 to 15.7 ps later at SS than the top's own. The ECO's port
+  floor and larger drives took those paths off the failures in build rb2, whose flat timing
+  failed only on its hop 15 setup miss (runs/closure-build-2.rst); not yet shown on a signed-off
+  build.
+- The tile budgets fail on three early checks at SS in the signed-off build, by 6.8, 0.8 and
+  0.2 ps. Build rb2's ECO met them in all four sessions (worst margin 0.0 ps, late, at
+  u_tile_1/node_b[52]); not yet shown on a signed-off build.
+- Main's head (ECO of commit 89697da) has not been built through sign-off. Build rb2 (commit
+  a9a254a) failed setup by 43.8 ps at SS after round 2's slew buffers; the fix keeps slew
+  buffers off nets without setup room, and was run only as round 2's choice on rb2's database.
+- The top's flow does not repeat to the byte: a clean rebuild of commit 29c5eb9 read 394,439 um at
+  global route against 394,446 um, and its ECO chose 346 swaps and 233 hold buffers against 330
+  and 196. Whether a clean run passes sign-off's rebuilt check (Liberty within 1%) is not shown.
+  The tile repeated to the byte.
+- runs/signoff.csv holds closure-build-1's figures; build rb2's wire length lies 2.2% above them.
 - The top's worst slew is 319.6 ps against the 320 ps limit, and its hold at FF +2.2 ps. The ECO's
   second round routes every signal net again and no round checks what that route moves (build C2
   lost a pin to 333 ps that way, runs/top-fence-3.rst).
@@ -107,7 +127,8 @@ Open. Sign-off measures none of these, and signoff/pending is empty:
   the incremental route stopped twice on DRT-1231 at untouched pins (runs/top-fence-3.rst).
 - The tiles' clock pins, after the alignment of runs/tile-budgets-2.rst, arrive 7.5 ps after the
   hop registers at SS and spread over 30.8 ps (closure-build-1). Global route's clock estimate is
-  not yet compared with this build's routed clock.
+  18 to 38 ps later than the routed clock on every group, and the groups move by up to 19.7 ps
+  against each other (runs/closure-build-2.rst).
 - The top's DRC ran on the share of windows that sign-off samples.
 
 ## Running it
