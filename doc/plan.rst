@@ -440,7 +440,9 @@ from res_ready that had +14.0 ps through the views missed flat by 2.5 ps. The EC
 the tile budgets' check does, against the tile's clock midway between early and late, and gives a
 pin within 3 ps of its earliest budget a hold buffer: at the pin for an input, at the load that
 asks it to hold longest for an output (closure-build-1 missed three such pins by up to 6.8 ps at
-SS, where the ECO's own hold slack was met).
+SS, where the ECO's own hold slack was met). Where the swaps leave a setup endpoint under its floor,
+the ECO tries a larger drive of each data-path cell, which is placed again; and a slew net gets
+buffers only where the setup slack through its driver has 150 ps (runs/closure-build-2.rst).
 
 Power
 -----
