@@ -117,6 +117,11 @@ proc vru_fence_tile_exit {tiles x y} {
   return {}
 }
 
+# Order instances by name
+proc vru_fence_by_name {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
 # Adopt new cells: those inside a fence, those that reach only its members
 # (the largest such set), and those over a tile beside it that touch a
 # member, as the resizer's buffers on the sequencer's nets do
@@ -151,7 +156,10 @@ proc vru_fence_adopt {} {
         }
       }
     }
-    foreach inst [array names candidate] {
+    # Add them in the order of their names: the array's keys are object
+    # handles, whose order follows memory addresses and changes from run to
+    # run, and the legalizer's result follows the group's order
+    foreach inst [lsort -command vru_fence_by_name [array names candidate]] {
       $group addInst $inst
       incr added
     }
