@@ -594,7 +594,11 @@ report_corners "after the hold buffers"
 
 # Hold buffers at the tile pins under their earliest budgets, as the tile
 # budgets' check measures them
+set hold_margin $margin
 source $::env(TOP_SCRIPTS)/top_eco_budgets.tcl
+if {$margin != $hold_margin} {
+  error "ECO: the budget pass changed the hold margin from $hold_margin to $margin ps"
+}
 report_corners "after the budget buffers"
 
 # Hold at the endpoints without setup room: the launch and capture

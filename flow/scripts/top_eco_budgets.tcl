@@ -154,13 +154,13 @@ foreach tile [lsort -dictionary $tiles] {
     if {$budget eq ""} {
       error "ECO: $tile/$port has no earliest budget"
     }
-    lassign [worst_budget_margin $pin $direction $budget $means] margin corner
-    if {$margin eq "" || $margin >= $budget_margin_target} {
+    lassign [worst_budget_margin $pin $direction $budget $means] pin_margin corner
+    if {$pin_margin eq "" || $pin_margin >= $budget_margin_target} {
       continue
     }
     incr budget_pins
     set chain 0
-    while {$margin < $budget_margin_target && $chain < $hold_chain} {
+    while {$pin_margin < $budget_margin_target && $chain < $hold_chain} {
       if {$direction eq "input"} {
         set target [get_full_name $pin]
       } else {
@@ -172,19 +172,19 @@ foreach tile [lsort -dictionary $tiles] {
       }
       set setup [pin_slack [get_pins $target] max]
       if {$setup < $budget_room} {
-        puts [format "ECO budget: %s/%s at %.1f ps (%s), %s has %.1f ps of setup slack, left" $tile $port $margin $corner $target $setup]
+        puts [format "ECO budget: %s/%s at %.1f ps (%s), %s has %.1f ps of setup slack, left" $tile $port $pin_margin $corner $target $setup]
         break
       }
       set buffer [eco_hold_buffer $target $hold_cell]
       lappend changes [list eco_hold_buffer $target $hold_cell]
       incr chain
       incr budget_buffers
-      lassign [worst_budget_margin $pin $direction $budget $means] new_margin corner
-      puts [format "ECO budget buffer %d: %s before %s, %s/%s %.1f to %.1f ps" $budget_buffers $buffer $target $tile $port $margin $new_margin]
-      set margin $new_margin
+      lassign [worst_budget_margin $pin $direction $budget $means] new_pin_margin corner
+      puts [format "ECO budget buffer %d: %s before %s, %s/%s %.1f to %.1f ps" $budget_buffers $buffer $target $tile $port $pin_margin $new_pin_margin]
+      set pin_margin $new_pin_margin
     }
-    if {$margin < $budget_margin_target} {
-      lappend budget_short [format "%s/%s %.1f ps" $tile $port $margin]
+    if {$pin_margin < $budget_margin_target} {
+      lappend budget_short [format "%s/%s %.1f ps" $tile $port $pin_margin]
     }
   }
 }
