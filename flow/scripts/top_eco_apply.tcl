@@ -45,9 +45,12 @@ proc eco_swap {name from to} {
 # A larger drive: the cell is placed again beside its place, as a new
 # buffer is, and its nets are routed again
 proc eco_size {name from to} {
+  set inst [$::block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend ::size_origins [list $name $from {*}[$inst getLocation]]
+  }
   eco_swap $name $from $to
   incr ::swapped -1
-  set inst [$::block findInst $name]
   $inst setPlacementStatus PLACED
   lappend ::buffers $name
   incr ::sized
@@ -66,6 +69,7 @@ proc eco_slew_buffer {pin_name master} {
 set swapped 0
 set sized 0
 set buffers {}
+set size_origins {}
 
 # A round of swaps alone changes no wire
 set change_list $::env(OBJECTS_DIR)/[dict get $lists $round]
@@ -94,6 +98,37 @@ puts "ECO: $swapped threshold-voltage swaps, $sized larger drives, [expr {[lleng
 # Keep a site free on each side of a new buffer
 set_placement_padding -instances [get_cells $buffers] -left 1 -right 1
 detailed_placement
+
+# A larger drive that the legalizer could place only away from its place
+# goes back to its own master and place, held firm, and the new cells are
+# legalized around it. In build rb3 the inverters between hop 15 and tile
+# 15's node inputs, sized in the full strip under the tile, were moved 36 to
+# 64 um, and round 2 read -162 ps of setup at SS there.
+set max_move [expr {round($::env(ECO_SIZE_MAX_MOVE) * [$block getDbUnitsPerMicron])}]
+set reverted {}
+foreach origin $size_origins {
+  lassign $origin name from x y
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] new_x new_y
+  set move [expr {abs($new_x - $x) + abs($new_y - $y)}]
+  if {$move <= $max_move} {
+    continue
+  }
+  set to [[$inst getMaster] getName]
+  $inst swapMaster [[ord::get_db] findMaster $from]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend reverted $inst
+  puts [format "ECO size undone: %s %s back to %s, the legalizer moved it %.1f um" $name $to $from \
+    [expr {$move / double([$block getDbUnitsPerMicron])}]]
+}
+if {[llength $reverted]} {
+  set_placement_padding -instances [get_cells [lmap inst $reverted {$inst getName}]] -left 0 -right 0
+  detailed_placement
+  lappend firm {*}$reverted
+}
+incr sized -[llength $reverted]
+puts "ECO: [llength $reverted] larger drives undone, $sized kept"
 foreach inst $firm {
   $inst setPlacementStatus PLACED
 }

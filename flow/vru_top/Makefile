@@ -225,7 +225,7 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
 ECO_CORES = 14
 ECO_SETTINGS = ECO_ROUTE_END_ITERATION ECO_HOLD_MARGIN ECO_ROUND2_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CHAIN ECO_HOLD_BUFFER ECO_SETUP_FLOOR ECO_MAX_SWAPS \
   ECO_SLEW_LIMIT ECO_SLEW_BUFFER ECO_SLEW_GROUP_SPAN ECO_SLEW_GROUP_SIZE ECO_REROUTE_NETS ECO_REROUTE_PINS ECO_ROUTE_ALL RCX_RULES \
-  ECO_BUDGET_MARGIN ECO_BUDGET_SETUP_ROOM ECO_TILE_SDC ECO_PORT_SETUP_MARGIN ECO_SLEW_SETUP_ROOM
+  ECO_BUDGET_MARGIN ECO_BUDGET_SETUP_ROOM ECO_TILE_SDC ECO_PORT_SETUP_MARGIN ECO_SLEW_SETUP_ROOM ECO_SIZE_MAX_MOVE
 
 $(STAMPS)/eco.sha: $(TOP_RESULTS)/5_3_fillcell.odb FORCE
 	$(call update_stamp,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.sdc $(PROJECT_DIR)/constraints/vru_top_flow.sdc \
