@@ -97,36 +97,59 @@ source $change_list
 puts "ECO: $swapped threshold-voltage swaps, $sized larger drives, [expr {[llength $buffers] - $sized}] buffers"
 # Keep a site free on each side of a new buffer
 set_placement_padding -instances [get_cells $buffers] -left 1 -right 1
-detailed_placement
+set starts {}
+foreach name $buffers {
+  lappend starts [list $name {*}[[$block findInst $name] getLocation]]
+}
 
 # A larger drive that the legalizer could place only away from its place
 # goes back to its own master and place, held firm, and the new cells are
-# legalized around it. In build rb3 the inverters between hop 15 and tile
-# 15's node inputs, sized in the full strip under the tile, were moved 36 to
-# 64 um, and round 2 read -162 ps of setup at SS there.
+# legalized again from where they were put, until every larger drive that
+# stays lies within ECO_SIZE_MAX_MOVE of its place. In build rb3 the
+# inverters between hop 15 and tile 15's node inputs, sized in the full
+# strip under the tile, were moved 36 to 64 um, and round 2 read -162 ps of
+# setup at SS there.
 set max_move [expr {round($::env(ECO_SIZE_MAX_MOVE) * [$block getDbUnitsPerMicron])}]
 set reverted {}
-foreach origin $size_origins {
-  lassign $origin name from x y
-  set inst [$block findInst $name]
-  lassign [$inst getLocation] new_x new_y
-  set move [expr {abs($new_x - $x) + abs($new_y - $y)}]
-  if {$move <= $max_move} {
-    continue
-  }
-  set to [[$inst getMaster] getName]
-  $inst swapMaster [[ord::get_db] findMaster $from]
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
-  lappend reverted $inst
-  puts [format "ECO size undone: %s %s back to %s, the legalizer moved it %.1f um" $name $to $from \
-    [expr {$move / double([$block getDbUnitsPerMicron])}]]
-}
-if {[llength $reverted]} {
-  set_placement_padding -instances [get_cells [lmap inst $reverted {$inst getName}]] -left 0 -right 0
+for {set pass 1} {1} {incr pass} {
   detailed_placement
-  lappend firm {*}$reverted
+  set undone {}
+  foreach origin $size_origins {
+    lassign $origin name from x y
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    lassign [$inst getLocation] new_x new_y
+    set move [expr {abs($new_x - $x) + abs($new_y - $y)}]
+    if {$move <= $max_move} {
+      continue
+    }
+    set to [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster $from]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend undone $inst
+    puts [format "ECO size undone: %s %s back to %s, the legalizer moved it %.1f um" $name $to $from \
+      [expr {$move / double([$block getDbUnitsPerMicron])}]]
+  }
+  if {![llength $undone]} {
+    break
+  }
+  if {$pass >= 5} {
+    error "ECO: larger drives still moved after $pass legalizations"
+  }
+  lappend reverted {*}$undone
+  set_placement_padding -instances [get_cells [lmap inst $undone {$inst getName}]] -left 0 -right 0
+  foreach start $starts {
+    lassign $start name x y
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      $inst setLocation $x $y
+    }
+  }
 }
+lappend firm {*}$reverted
 incr sized -[llength $reverted]
 puts "ECO: [llength $reverted] larger drives undone, $sized kept"
 foreach inst $firm {
