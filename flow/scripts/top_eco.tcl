@@ -444,6 +444,62 @@ proc larger_masters {inst} {
   return [lmap entry [lsort -real -index 0 [lsort -index 1 $found]] {lindex $entry 3}]
 }
 
+# Room in a cell's row for a larger drive. Each row holds the spans of its
+# placed cells other than fill; a larger drive must fit in the free sites
+# beside the cell, within ECO_SIZE_MAX_MOVE, with the site on either side
+# that the apply session keeps free around it. The apply session undoes a
+# larger drive that the legalizer moves further (flow/scripts/top_eco_apply.tcl),
+# so one without room would be chosen for nothing.
+set size_rows {}
+foreach row_inst [[ord::get_db_block] getInsts] {
+  set row_master [$row_inst getMaster]
+  if {[$row_master isBlock] || [regexp {^(FILLER|DECAP)} [$row_master getName]]} {
+    continue
+  }
+  set row_box [$row_inst getBBox]
+  dict lappend size_rows [$row_box yMin] [list [$row_box xMin] [$row_box xMax] [$row_inst getName]]
+}
+set size_site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+set size_reach [expr {round($::env(ECO_SIZE_MAX_MOVE) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+
+proc size_room {inst other} {
+  set box [$inst getBBox]
+  set x1 [$box xMin]
+  set x2 [$box xMax]
+  set left [expr {$x1 - $::size_reach}]
+  set right [expr {$x2 + $::size_reach}]
+  foreach span [dict get $::size_rows [$box yMin]] {
+    lassign $span a b name
+    if {$name eq [$inst getName]} {
+      continue
+    }
+    if {$b <= $x1 && $b > $left} {
+      set left $b
+    } elseif {$a >= $x2 && $a < $right} {
+      set right $a
+    } elseif {$a < $x2 && $b > $x1} {
+      return 0
+    }
+  }
+  set need [expr {[$other getWidth] - [[$inst getMaster] getWidth] + 2 * $::size_site}]
+  return [expr {($x1 - $left) + ($right - $x2) >= $need}]
+}
+
+# A larger drive that stays takes its room from the row
+proc take_size_room {inst other} {
+  set box [$inst getBBox]
+  set rows $::size_rows
+  set spans {}
+  foreach span [dict get $rows [$box yMin]] {
+    if {[lindex $span 2] eq [$inst getName]} {
+      lset span 0 [expr {[$box xMin] - $::size_site}]
+      lset span 1 [expr {[$box xMin] + [$other getWidth] + $::size_site}]
+    }
+    lappend spans $span
+  }
+  dict set ::size_rows [$box yMin] $spans
+}
+
 proc record_size {inst from to} {
   lappend ::changes [list eco_size [$inst getName] [$from getName] [$to getName]]
 }
@@ -462,6 +518,10 @@ foreach entry $setup_ends {
       break
     }
     foreach other [larger_masters $inst] {
+      if {![size_room $inst $other]} {
+        puts [format "ECO size try: %s to %s, no room in its row, left" [$inst getName] [$other getName]]
+        continue
+      }
       set hold_before [through_hold $out_pin]
       set setup [worst max]
       set original [swap_master $inst $other]
@@ -470,6 +530,7 @@ foreach entry $setup_ends {
       set new_setup [worst max]
       if {$after >= $slack + 0.3 && $new_setup >= $setup - 0.05 && $hold_after >= min($hold_before, $margin)} {
         record_size $inst $original $other
+        take_size_room $inst $other
         incr sizes
         puts [format "ECO size %d: %s %s to %s, %s %.1f to %.1f ps, hold through it %.1f to %.1f ps" \
           $sizes [$inst getName] [$original getName] [$other getName] $end_name $slack $after $hold_before $hold_after]
