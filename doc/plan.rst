@@ -442,7 +442,10 @@ pin within 3 ps of its earliest budget a hold buffer: at the pin for an input, a
 asks it to hold longest for an output (closure-build-1 missed three such pins by up to 6.8 ps at
 SS, where the ECO's own hold slack was met). Where the swaps leave a setup endpoint under its floor,
 the ECO tries a larger drive of each data-path cell, which is placed again; and a slew net gets
-buffers only where the setup slack through its driver has 150 ps (runs/closure-build-2.rst).
+buffers only where the setup slack through its driver has 150 ps (runs/closure-build-2.rst). A
+larger drive is chosen only where its row has room for it within 3 um, and one that the legalizer
+still moves further goes back to its own master and place: in the strip under tile 15, which has no
+free site, the legalizer had moved such inverters up to 64 um (runs/closure-build-3.rst).
 
 Power
 -----

@@ -109,6 +109,14 @@ top rb2               detailed route    -         -         -         -         
 top rb2               extracted (flow)  -43.8     -         -1.5      -           0      -         closure-build-2
 top rb2               sign-off          -43.8     -78.8     +2.3      -           0      3,642     closure-build-2
 top rb2               flat timing       -43.8     -         +2.3      -           -      -         closure-build-2
+top rb2b              ECO round 2       -25.3     -         -7.5      -           -      -         closure-build-3
+top rb2b              extracted (flow)  +30.4     -         +1.1      -           0      -         closure-build-3
+top rb2b              sign-off          +30.1     0         +5.1      -           0      3,639     closure-build-3
+top rb3               clock tree        +6.6      -         -4.9      -           -      -         closure-build-3
+top rb3               global route      -4.8      -         -13.2     -           -      -         closure-build-3
+top rb3               detailed route    -         -         -         -           0      -         closure-build-3
+top rb3               ECO round 1       -20.3     -         -17.3     -           -      -         closure-build-3
+top rb3               ECO round 2       -162.2    -         -5.1      -           -      -         closure-build-3
 ====================  ================  ========  ========  ========  ==========  =====  ========  ========================
 
 The bench and mutant runs are in function-1 to function-3, the lane count in lanes-1, the tile's
@@ -136,4 +144,6 @@ also at the driver. ECO 2's sign-off failed on one pin's slew (333 ps). The rows
 from an empty cache with the corrected views and the ECO of commit b6f2280 (closure-build-1); up to
 the ECO the top's slack is against the budget views. The rows rb2 are the ECO of commit
 a9a254a on the routed top of a rebuild of commit 29c5eb9 (closure-build-2); its sign-off failed
-setup on hop 15, after round 2's slew buffers.
+setup on hop 15, after round 2's slew buffers. The rows rb2b are the ECO of commit 9d8a193 on the same routed
+top, and the rows rb3 the top of commits 19ab10a and ebf9ede from its placement (closure-build-3);
+the ECO rows give the figures before each round, against the budget views.

@@ -34,12 +34,17 @@ and the tile budgets fail on three pins by up to 6.8 ps, both listed under Statu
 
 Main's head is not signed off. Its ECO answers those two misses (runs/closure-build-2.rst): a
 setup floor 17 ps higher on paths from the data inputs of clk, a larger drive where the swaps have
-nothing left, and hold buffers at tile pins measured as the tile budgets' check measures them. On
-the routed top of a rebuild of commit 29c5eb9 the ECO of commit a9a254a (build rb2) met the tile
-budgets and the view correlation, and the result FIFO's enables passed flat; but its sign-off
-failed setup by 43.8 ps on the scalar's path into hop 15, where round 2 put two slew buffers in
-series on the read pointer. Commit 89697da keeps slew buffers off nets without 150 ps of setup
-slack; it has not been built through routing. The committed views are still closure-build-1's.
+nothing left, and hold buffers at tile pins measured as the tile budgets' check measures them. The
+ECO of commit 9d8a193 on the routed top of a rebuild of commit 29c5eb9 (build rb2b,
+runs/closure-build-3.rst) passed every sign-off check of the top but two that compare with
+committed files: slack (+30.1 ps setup at SS, +5.1 ps hold at FF), electrical, DRC, LVS and IR
+passed, while rebuilt failed (the committed views are closure-build-1's) and record failed
+(setup 24.6 ps above the recorded figure). Three faults found since are fixed at main's head and
+not yet built through sign-off: the top's fences took new cells in an order that changed from run
+to run, so that the top did not repeat (commit 19ab10a; two runs then agreed to the byte through
+global route); the ECO's budget pass overwrote its hold margin (ebf9ede); and a larger drive in a
+full row was legalized up to 64 um away, which cost a clean build 162 ps of setup at tile 15's
+node inputs (5a93c26 and 49d957b undo such a drive, 63d47d1 chooses one only where its row has room). The committed views are still closure-build-1's.
 
 RTL freeze is declared. The RTL and the outline of both levels (doc/plan.rst, sections Floorplan and
 RTL freeze) are frozen from commit d475249 on, and a later RTL change needs a reason from a report,
@@ -112,14 +117,20 @@ Open. Sign-off measures none of these, and signoff/pending is empty:
 - The tile budgets fail on three early checks at SS in the signed-off build, by 6.8, 0.8 and
   0.2 ps. Build rb2's ECO met them in all four sessions (worst margin 0.0 ps, late, at
   u_tile_1/node_b[52]); not yet shown on a signed-off build.
-- Main's head (ECO of commit 89697da) has not been built through sign-off. Build rb2 (commit
-  a9a254a) failed setup by 43.8 ps at SS after round 2's slew buffers; the fix keeps slew
-  buffers off nets without setup room, and was run only as round 2's choice on rb2's database.
-- The top's flow does not repeat to the byte: a clean rebuild of commit 29c5eb9 read 394,439 um at
-  global route against 394,446 um, and its ECO chose 346 swaps and 233 hold buffers against 330
-  and 196. Whether a clean run passes sign-off's rebuilt check (Liberty within 1%) is not shown.
-  The tile repeated to the byte.
-- runs/signoff.csv holds closure-build-1's figures; build rb2's wire length lies 2.2% above them.
+- Main's head has not been built through sign-off. Build rb2b (the ECO of commit 9d8a193 on a
+  routed top of commit 29c5eb9) failed only rebuilt and record; a clean build of the fences'
+  fix (rb3) failed in its ECO, where larger drives in the full strip under tile 15 were
+  legalized up to 64 um away (runs/closure-build-3.rst). The fix undoes such a drive; run by hand
+  on rb3's round 1, it undid 54 of 63, but the new buffers were still legalized up to 63.4 um
+  from where they were put, and 103 of the 613 ECO cells lie more than 10 um from their nearest
+  load (slew buffers at a driver, and hold buffers of hop 15's scan inputs among them); their
+  cost in timing was not examined.
+- The top's flow repeated to the byte through global route in two runs of commit 19ab10a
+  (builds rb3 and rb4); before that commit a rebuild of 29c5eb9 parted at the clock tree's
+  legalization. Detailed routing and the ECO were not run twice, so that a clean run repeats
+  sign-off's rebuilt and record figures is not shown. The tile repeated to the byte again.
+- runs/signoff.csv holds closure-build-1's figures. Build rb2b's setup lies 24.6 ps above them,
+  outside the 17.8 ps that sign-off's record check allows, and its wire length 2.0% above.
 - The top's worst slew is 319.6 ps against the 320 ps limit, and its hold at FF +2.2 ps. The ECO's
   second round routes every signal net again and no round checks what that route moves (build C2
   lost a pin to 333 ps that way, runs/top-fence-3.rst).
