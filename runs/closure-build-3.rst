@@ -142,7 +142,11 @@ setup, -25.3 ps, at u_tile_15/node_b[48], the path through _07568_.
 Commits 5a93c26 and 49d957b undo a larger drive that the legalizer moves more than
 ECO_SIZE_MAX_MOVE = 3 um: the cell goes back to its own master and place, held firm, and the new
 cells are legalized again from where they were put. Run by hand on rb3's routed database with
-round 1's changes, the apply session undid 54 of the 63 larger drives and kept 9. The second
+round 1's changes (the undo of 5a93c26, which legalized once more without the loop of 49d957b), the
+apply session undid 54 of the 63 larger drives and kept 9, and its route ended at 0 violations.
+Round 2's choice, run by hand on that database, then read -11.8 ps of setup at SS (against
+-162.2 ps) and -5.9 ps of hold at FF before its changes; its worst setup endpoints were tile 9's
+node inputs, behind round 1's hold buffers, and round 2's first swaps took them to -1.2 ps. The second
 legalization still moved some new buffers up to 63.4 um. By a dump of round 1's database, 103 of
 the 613 ECO cells lie more than 10 um from their nearest load; among them are slew buffers at a
 driver, whose loads are far by design, and the hold buffers in front of hop 15's scan inputs
