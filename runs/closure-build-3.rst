@@ -1,7 +1,7 @@
 closure-build-3: a top that repeats, and the ECO of 9d8a193 through sign-off
 ============================================================================
 
-Four builds, each in a clean clone with build/ linked to a folder of its own:
+Three builds, each in a clone of its own with build/ linked to a folder of its own:
 
 =====  ==========================================================================================
 Build  What ran
@@ -125,8 +125,9 @@ ECO round 1, route         0 violations
 ECO round 2, before        -162.2 ps setup at SS (u_tile_15/node_a[0]), -5.1 ps hold
                            at FF
 ECO round 2, chosen        239 setup swaps, 52 larger drives, 20 clock swaps, 2 hold
-                           buffers; after them -131.6 ps setup at SS, with 46 of
-                           tile 15's node inputs under the floor
+                           buffers; after them -131.6 ps setup at SS; 35 of the 50
+                           endpoints that its report lists under the floor are
+                           tile 15's node inputs
 =========================  ==========================================================
 
 The make was stopped in round 2's route: the build could not pass.
