@@ -78,7 +78,8 @@ Commands
 A command gives the length of the reduction (0 to 511 elements), the scalar and an 8-bit tag. The
 command queue holds four commands. cmd_ready is high while the queue has room, CTRL.ENABLE is 1, and
 the clk domain is out of reset. It follows a change of CTRL.ENABLE at the first clk edge after the
-reg_clk edge that makes the change.
+reg_clk edge that makes the change. A command leaves the queue at the edge of its last beat
+handshake, or of its issue if its length is 0.
 
 The register file sends B = ceil(length/LANES) beats for each command, in command order, and none
 for a command of length 0. At 16 lanes B is 0 to 32. Beat b carries the elements b x LANES to
@@ -89,7 +90,9 @@ beyond the length carry arbitrary data.
 
 elem_ready is high only while the command at the head of the queue still owes beats, the lanes can
 take them, and the result credit allows it. It is never high before the command that owns the beats
-has been taken. elem_valid may be low between the beats of a command.
+has been taken. The first beat of a command can be taken at the later of edge C+2 and edge T+9 of
+the reduction before it, C being the command's handshake. elem_valid may be low between the beats
+of a command.
 
 Results
 -------
@@ -129,8 +132,10 @@ exists.
 Latency and throughput
 ----------------------
 
-Edges are rising edges of clk. T is the edge of the last element handshake of a command. The
-figures hold without contention, that is, with res_ready high and no earlier result waiting.
+Edges are rising edges of clk. T is the edge of the last element handshake of a command. A command
+of length 0 issues at the later of edge C+1, C being its command handshake, and edge T+9 of the
+reduction before it, and that edge takes the place of T. The figures hold without contention, that
+is, with res_ready high and no earlier result waiting.
 
 ===================================================  ==============================================
 Figure                                               Value
@@ -138,8 +143,10 @@ Figure                                               Value
 res_valid high, after the last element handshake     from edge T+38
 Latency, last element handshake to result handshake  39 edges (T+39), the limit is 40
 Latency of a command of length 0                     at most 40 edges from its command handshake
+                                                     on an idle unit
 Beats after the last beat of a command               none taken at edges T+1 to T+8
-Issue interval of reductions of B beats each         B+8 edges (24 for 256 elements at 16 lanes)
+Issue interval of reductions of B beats each         B+8 edges, and 9 for a reduction of length 0
+                                                     (24 for 256 elements at 16 lanes)
 Reductions in flight                                 at most 5
 Results held while res_ready is low                  8, including the one at the port
 ===================================================  ==============================================
@@ -226,6 +233,8 @@ which it is sampled low. The effects are:
 
 - s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and s_axi_rvalid are low from edge R. A
   transfer at edge R is dropped, and a pending response is not given.
+- A write whose address and data are both held at edge R takes effect at R, and its response is
+  not given.
 - CTRL, FLAGS, irq and the channel state are reset at edges R+1 to R+L.
 - Flag events that a reg_clk edge from R to R+L would take are lost.
 - CTRL.ENABLE is 0 from edge R+1, so cmd_ready is low from the first clk edge after R+1. The clk
@@ -258,7 +267,7 @@ The table gives the outcome wherever two requests meet on one address or resourc
        handshakes.
    * - An access to an offset other than 0x00, 0x04 and 0x08
      - The response is SLVERR. A read returns 0, and a write changes nothing.
-   * - A write with s_axi_wstrb[0] at 0
+   * - A write to CTRL, FLAGS or INFO with s_axi_wstrb[0] at 0
      - Nothing changes, and the response is OKAY. s_axi_wstrb[3:1] are ignored, because only byte 0
        holds writable bits.
    * - A write to INFO
@@ -276,10 +285,11 @@ The table gives the outcome wherever two requests meet on one address or resourc
      - The transfer is dropped with the rest of the traffic. The ready outputs of that domain are
        low from that edge.
    * - rst_n is low for a single clk edge
-     - res_valid, cmd_ready, elem_ready and the flag event are held low from that edge R until the
-       pipelined reset has left all flip-flops, through edge R+3. No result of the dropped work
-       appears, even one that reaches the result FIFO before the reset does. With CTRL.ENABLE at 1,
-       cmd_ready is high again from edge R+4.
+     - res_valid, cmd_ready and elem_ready are held low from that edge R until the pipelined reset
+       has left all flip-flops, through edge R+3, and so is the flag event of any result that
+       arrives from edge R on. No result of the dropped work appears, even one that reaches the
+       result FIFO before the reset does. With CTRL.ENABLE at 1, cmd_ready is high again from edge
+       R+4.
    * - A result enters the FIFO at edge X, and rst_n is first sampled low at X+1
      - The result is dropped, but its flags reach FLAGS. Its flag event was taken at edge X and is
        held through the cycles after X and X+1 whatever rst_n does, so one of the reg_clk edges X+1

@@ -115,12 +115,12 @@ lane adder at T+3, T+4 and T+8 and reads the accumulators that the next reductio
 the next reduction's beats away from the fold, elem_ready is low at edges T+1 to T+8, and the next
 first beat is taken at T+9 at the earliest. A reduction of B beats (ceil(length/LANES)) is thus
 issued every B+8 cycles. At 16 lanes a 256-element reduction has 16 beats and issues every 24
-cycles. A reduction of length 0 counts as B = 0.
+cycles. A reduction of length 0 counts as B = 1.
 
 Reductions in flight and result credit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The shortest interval is 8 cycles and the latency is 39, so up to five reductions are in flight.
+The shortest interval is 9 cycles and the latency is 39, so up to five reductions are in flight.
 The result FIFO holds eight results, including the one at the port. The sequencer starts a
 reduction only while the reductions in flight plus the results held in the FIFO are fewer than
 eight. When res_ready is low, results wait in the FIFO, and no result is dropped or overwritten.
@@ -289,13 +289,15 @@ of them are reset at the same edges and leave reset at the same edge, so no part
 a part that is still running into one that has been reset.
 
 The pipeline delays the reset by three edges. To cover that time, the D input of the cmd_ready,
-elem_ready and res_valid flip-flops and of the flag-event flip-flops is the AND of the raw rst_n pin,
-r1, r2, r3 and the next value. These outputs are low from the first edge that samples rst_n low until
-the pipelined reset has left every flip-flop. A one-cycle pulse is covered too. Without this, work
-that was still in the pipeline could load the result FIFO before r3 reaches it and let an abandoned
-result out with an old tag. A transfer taken at the first edge that samples the reset is dropped
-with the rest of the traffic. cmd_ready and elem_ready rise only after the reset has left all
-tiles.
+elem_ready and res_valid flip-flops is the AND of the raw rst_n pin, r1, r2, r3 and the next value,
+and the same gate acts on the flags that enter the flag-event flip-flops. These outputs are low from
+the first edge that samples rst_n low until the pipelined reset has left every flip-flop, and a
+result that arrives from that edge on raises no flag event. A result that enters the FIFO at R-1
+still delivers its flags, which the flag-event flip-flops hold for two edges. A one-cycle pulse is
+covered too. Without this, work that was still in the pipeline could load the result FIFO before r3
+reaches it and let an abandoned result out with an old tag. A transfer taken at the first edge
+that samples the reset is dropped with the rest of the traffic. cmd_ready and elem_ready rise only
+after the reset has left all tiles.
 
 reg_rst_n is registered once beside its pin, and that register resets the register domain. The D
 input of each AXI4-Lite ready and valid flip-flop is the AND of the raw reg_rst_n pin, that register

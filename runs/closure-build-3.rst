@@ -87,8 +87,9 @@ Sign-off of rb2b (``signoff run signoff/vru_top.toml -j 8``): SIGNOFF FAIL, 29 c
 failed.
 
 - rebuilt: the committed top views are closure-build-1's, and this build's differ.
-- record: setup +30.1 ps against closure-build-1's recorded +5.5 ps, outside the 17.8 ps that the
-  record allows. Wire length 368,930 um lay within 2% of the recorded 361,715 um.
+- record: setup +30.1 ps against the +5.5 ps recorded from build top-fence-1 (commit 7b864f7),
+  outside the 17.8 ps that the record allows. Wire length 368,930 um lay within 2% of the recorded
+  361,715 um.
 
 Every other check passed, among them slack, electrical, DRC (183 of the die's 912 windows), LVS,
 IR and goals:

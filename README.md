@@ -129,8 +129,9 @@ Open. Sign-off measures none of these, and signoff/pending is empty:
   (builds rb3 and rb4); before that commit a rebuild of 29c5eb9 parted at the clock tree's
   legalization. Detailed routing and the ECO were not run twice, so that a clean run repeats
   sign-off's rebuilt and record figures is not shown. The tile repeated to the byte again.
-- runs/signoff.csv holds closure-build-1's figures. Build rb2b's setup lies 24.6 ps above them,
-  outside the 17.8 ps that sign-off's record check allows, and its wire length 2.0% above.
+- runs/signoff.csv holds the figures of build top-fence-1, written in commit 7b864f7. Build
+  rb2b's setup lies 24.6 ps above them, outside the 17.8 ps that sign-off's record check allows,
+  and its wire length 2.0% above.
 - The top's worst slew is 319.6 ps against the 320 ps limit, and its hold at FF +2.2 ps. The ECO's
   second round routes every signal net again and no round checks what that route moves (build C2
   lost a pin to 333 ps that way, runs/top-fence-3.rst).
