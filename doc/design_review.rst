@@ -89,8 +89,9 @@ and the plan was fixed as their rows say. A second reading of the plan gave S1 t
        the result FIFO later. A reduction that completes in between loads the FIFO, and res_valid
        rises again with an old tag after the reset.
      - breaks function
-     - res_valid and the flag event are held low from the first edge that samples rst_n low until
-       the pipelined reset has left all flip-flops.
+     - res_valid is held low from the first edge that samples rst_n low until the pipelined
+       reset has left all flip-flops, and so is the flag event of any result that arrives from
+       that edge on.
      - bench run reset_pulse
      - passed on the RTL (run function-1); netlists not yet run
    * - S2
