@@ -446,8 +446,10 @@ SS, where the ECO's own hold slack was met). Where the swaps leave a setup endpo
 the ECO tries a larger drive of each data-path cell, which is placed again; and a slew net gets
 buffers only where the setup slack through its driver has 150 ps (runs/closure-build-2.rst). A
 larger drive is chosen only where its row has room for it within 3 um, and one that the legalizer
-still moves further goes back to its own master and place: in the strip under tile 15, which has no
-free site, the legalizer had moved such inverters up to 64 um (runs/closure-build-3.rst).
+still moves further goes back to its own master, place and orientation: in the strip under tile 15,
+which has no free site, the legalizer had moved such inverters up to 64 um (runs/closure-build-3.rst).
+Before its route, the ECO stage stops if any cell lies off the rows or is flipped against its row,
+since the power grid would not reach its supply pins (flow/scripts/top_row_check.tcl).
 
 Power
 -----

@@ -47,7 +47,7 @@ proc eco_swap {name from to} {
 proc eco_size {name from to} {
   set inst [$::block findInst $name]
   if {$inst ne "NULL"} {
-    lappend ::size_origins [list $name $from {*}[$inst getLocation]]
+    lappend ::size_origins [list $name $from {*}[$inst getLocation] [$inst getOrient]]
   }
   eco_swap $name $from $to
   incr ::swapped -1
@@ -103,9 +103,11 @@ foreach name $buffers {
 }
 
 # A larger drive that the legalizer could place only away from its place
-# goes back to its own master and place, held firm, and the new cells are
-# legalized again from where they were put, until every larger drive that
-# stays lies within ECO_SIZE_MAX_MOVE of its place. In build rb3 the
+# goes back to its own master, place and orientation, held firm, and the
+# new cells are legalized again from where they were put, until every
+# larger drive that stays lies within ECO_SIZE_MAX_MOVE of its place. The
+# orientation matters: a cell moved an odd number of rows is flipped, and
+# put back unflipped its supply pins lie on the other rail. In build rb3 the
 # inverters between hop 15 and tile 15's node inputs, sized in the full
 # strip under the tile, were moved 36 to 64 um, and round 2 read -162 ps of
 # setup at SS there.
@@ -115,7 +117,7 @@ for {set pass 1} {1} {incr pass} {
   detailed_placement
   set undone {}
   foreach origin $size_origins {
-    lassign $origin name from x y
+    lassign $origin name from x y orient
     set inst [$block findInst $name]
     if {[$inst getPlacementStatus] eq "FIRM"} {
       continue
@@ -126,12 +128,14 @@ for {set pass 1} {1} {incr pass} {
       continue
     }
     set to [[$inst getMaster] getName]
+    set moved_orient [$inst getOrient]
     $inst swapMaster [[ord::get_db] findMaster $from]
+    $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     lappend undone $inst
-    puts [format "ECO size undone: %s %s back to %s, the legalizer moved it %.1f um" $name $to $from \
-      [expr {$move / double([$block getDbUnitsPerMicron])}]]
+    puts [format "ECO size undone: %s %s back to %s, the legalizer moved it %.1f um, %s back to %s" $name $to $from \
+      [expr {$move / double([$block getDbUnitsPerMicron])}] $moved_orient $orient]
   }
   if {![llength $undone]} {
     break
@@ -154,6 +158,15 @@ incr sized -[llength $reverted]
 puts "ECO: [llength $reverted] larger drives undone, $sized kept"
 foreach inst $firm {
   $inst setPlacementStatus PLACED
+}
+
+# Every cell lies on a row and is flipped as its row is, so that its supply
+# pins lie on their rails
+source $::env(TOP_SCRIPTS)/top_row_check.tcl
+set misses [row_orientation_misses $block]
+if {[llength $misses]} {
+  puts [join [lrange $misses 0 19] "\n"]
+  error "ECO: [llength $misses] cells off the rows or flipped against them"
 }
 
 # The detailed wires of the nets at the new buffers

@@ -232,7 +232,7 @@ $(STAMPS)/eco.sha: $(TOP_RESULTS)/5_3_fillcell.odb FORCE
 	  $(BUDGET_VIEWS)/vru_tile_slow.lib $(BUDGET_VIEWS)/vru_tile_fast.lib \
 	  $(BUDGET_VIEWS)/vru_tile_slow.lib.latency $(BUDGET_VIEWS)/vru_tile_fast.lib.latency \
 	  $(TILE_SDC) $(PROJECT_DIR)/checks/tile_budgets.py \
-	  $(addprefix $(SCRIPTS)/,top_eco.tcl top_eco_budgets.tcl top_eco_apply.tcl top_eco_place.tcl top_net_names.tcl top_route_setup.tcl top_fence_procs.tcl), \
+	  $(addprefix $(SCRIPTS)/,top_eco.tcl top_eco_budgets.tcl top_eco_apply.tcl top_eco_place.tcl top_row_check.tcl top_net_names.tcl top_route_setup.tcl top_fence_procs.tcl), \
   $(call top_values,$(ECO_SETTINGS)); echo threads $(ECO_CORES))
 
 eco: $(TOP_RESULTS)/5_route.odb

@@ -186,7 +186,7 @@ export ECO_BUDGET_MARGIN = 3
 # takes one where its setup slack has 25 ps of room.
 export ECO_BUDGET_SETUP_ROOM = 25
 # A larger drive that the legalizer moves further than this, in um, goes
-# back to its own master and place (flow/scripts/top_eco_apply.tcl)
+# back to its own master, place and orientation (flow/scripts/top_eco_apply.tcl)
 export ECO_SIZE_MAX_MOVE = 3
 export ECO_TILE_SDC = $(PROJECT_DIR)/constraints/vru_tile_flow.sdc
 # Detailed route stops after 30 iterations. With the budget views and the
