@@ -117,6 +117,13 @@ top rb3               global route      -4.8      -         -13.2     -         
 top rb3               detailed route    -         -         -         -           0      -         closure-build-3
 top rb3               ECO round 1       -20.3     -         -17.3     -           -      -         closure-build-3
 top rb3               ECO round 2       -162.2    -         -5.1      -           -      -         closure-build-3
+top rb5               clock tree        +6.6      -         -4.9      -           -      -         closure-build-4
+top rb5               global route      -4.8      -         -13.2     -           -      -         closure-build-4
+top rb5               detailed route    -         -         -         -           0      -         closure-build-4
+top rb5               ECO round 1       -20.3     -         -17.3     -           -      -         closure-build-4
+top rb5               ECO round 2       -13.4     -         -2.6      -           -      -         closure-build-4
+top rb5               extracted (flow)  +9.9      -         +2.6      -           0      -         closure-build-4
+top rb5               sign-off          +6.8      0         +2.6      -           0      3,619     closure-build-4
 ====================  ================  ========  ========  ========  ==========  =====  ========  ========================
 
 The bench and mutant runs are in function-1 to function-3, the lane count in lanes-1, the tile's
@@ -146,4 +153,6 @@ the ECO the top's slack is against the budget views. The rows rb2 are the ECO of
 a9a254a on the routed top of a rebuild of commit 29c5eb9 (closure-build-2); its sign-off failed
 setup on hop 15, after round 2's slew buffers. The rows rb2b are the ECO of commit 9d8a193 on the same routed
 top, and the rows rb3 the top of commits 19ab10a and ebf9ede from its placement (closure-build-3);
-the ECO rows give the figures before each round, against the budget views.
+the ECO rows give the figures before each round, against the budget views. The rows rb5 are a clean build of
+commit 4d25436 up to the ECO, and the ECO of commit bba54d7 and the stages after it in the same
+cache (closure-build-4).

@@ -17,15 +17,15 @@ vru_tile,wire_length_um,66906.1
 vru_top,bench_cycles,374
 vru_top,bench_issue_cycles,24
 vru_top,bench_latency_cycles,39
-vru_top,cell_area_um2,3627.2
+vru_top,cell_area_um2,3619.15
 vru_top,core_area_um2,84522
 vru_top,die_area_um2,86195.4
 vru_top,excepted_endpoints,0
 vru_top,exceptions,2
-vru_top,hold_slack_ns,0.006959
+vru_top,hold_slack_ns,0.002588
 vru_top,period_ns,0.889
-vru_top,power_mw,76.4125
-vru_top,setup_slack_ns,0.005468
+vru_top,power_mw,76.381
+vru_top,setup_slack_ns,0.006819
 vru_top,synth_cells,10653
 vru_top,timed_endpoints,24940
-vru_top,wire_length_um,361715
+vru_top,wire_length_um,365673

@@ -32,19 +32,19 @@ views renewed from it (commit 2d6ea99), gave SIGNOFF PASS on the tile (29 checks
 (runs/closure-build-1.rst). Its flat timing fails at func SS by 2.5 ps on a port path of the top,
 and the tile budgets fail on three pins by up to 6.8 ps, both listed under Status.
 
-Main's head is not signed off. Its ECO answers those two misses (runs/closure-build-2.rst): a
-setup floor 17 ps higher on paths from the data inputs of clk, a larger drive where the swaps have
-nothing left, and hold buffers at tile pins measured as the tile budgets' check measures them. The
-ECO of commit 9d8a193 on the routed top of a rebuild of commit 29c5eb9 (build rb2b,
-runs/closure-build-3.rst) passed every sign-off check of the top but two that compare with
-committed files: slack (+30.1 ps setup at SS, +5.1 ps hold at FF), electrical, DRC, LVS and IR
-passed, while rebuilt failed (the committed views are closure-build-1's) and record failed
-(setup 24.6 ps above the recorded figure). Three faults found since are fixed at main's head and
-not yet built through sign-off: the top's fences took new cells in an order that changed from run
-to run, so that the top did not repeat (commit 19ab10a; two runs then agreed to the byte through
-global route); the ECO's budget pass overwrote its hold margin (ebf9ede); and a larger drive in a
-full row was legalized up to 64 um away, which cost a clean build 162 ps of setup at tile 15's
-node inputs (5a93c26 and 49d957b undo such a drive, 63d47d1 chooses one only where its row has room). The committed views are still closure-build-1's.
+Main's ECO aims at those two misses (runs/closure-build-2.rst): a setup floor 17 ps higher on
+paths from the data inputs of clk, a larger drive where the swaps have nothing left, hold buffers
+at tile pins measured as the tile budgets' check measures them, and a larger drive that the
+legalizer moves more than 3 um put back to its own master, place and orientation. Build rb5 ran a
+clean clone of commit 4d25436 through the top's ECO, and the same cache then took the ECO of
+commit bba54d7 and every stage after it (runs/closure-build-4.rst). The tile repeated to the byte
+and gave SIGNOFF PASS (29 checks). With the top's timing views renewed from that build (commit
+778e0b6), the top gave SIGNOFF PASS (30 checks, in the run that wrote runs/signoff.csv), with
+setup +6.8 ps at SS, hold +2.6 ps at FF, the worst slew 303.6 ps and port skew 43.1 ps against
+44.45 ps. The project's checks that `make signoff` runs after both sign-offs still fail on that
+build: flat timing misses func SS by 8.1 ps at 4 endpoints, and the tile budgets miss three pins
+at SS by up to 5.8 ps (Status). A single `make signoff` of main from an empty cache has not been
+run since.
 
 RTL freeze is declared. The RTL and the outline of both levels (doc/plan.rst, sections Floorplan and
 RTL freeze) are frozen from commit d475249 on, and a later RTL change needs a reason from a report,
@@ -71,18 +71,18 @@ a review or a failing test. Line and branch coverage runs in CI from the freeze 
 | Control outputs after reset | known | known after both resets | release-build-3 | 7cbd085 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (release 1.0: with the release bars, release-build-3) | closure-build-1 | 2d6ea99 |
 | Tile view against the flat netlist | no kinder than flat, within 5 ps | within 3.1 ps on every class (node sums' hold at SS); B1: 19.8 ps | closure-build-1 | 2d6ea99 |
-| Top setup / hold, extracted, through the tile's views | met at SS / FF | +9.6 ps at SS, +2.2 ps at FF | closure-build-1 | 2d6ea99 |
-| Top ECO | mends the routed top | round 1: 196 hold and 128 slew buffers, 338 swaps; round 2: 7 hold and 10 slew buffers, 139 swaps; every signal net routed again, 0 router markers | closure-build-1 | 2d6ea99 |
-| Top slew at SS | at most 320 ps | 319.6 ps at worst | closure-build-1 | 2d6ea99 |
-| Top port skew | within 44.45 ps of the mean | 34.4 ps | closure-build-1 | 2d6ea99 |
-| Top DRC and LVS | no marker beyond a stock block's | 0 (183 of 912 windows) and 0 | closure-build-1 | 2d6ea99 |
-| Top router markers, ECO route included | none | 0 | closure-build-1 | 2d6ea99 |
-| Top static IR drop | 2% (share of 3%) | 1.27% (VDD) and 1.69% (VSS) | closure-build-1 | 2d6ea99 |
+| Top setup / hold, extracted, through the tile's views | met at SS / FF | +6.8 ps at SS, +2.6 ps at FF | closure-build-4 | bba54d7 |
+| Top ECO | mends the routed top | round 1: 337 hold, 164 budget and 90 slew buffers, 353 swaps, 7 larger drives (1 undone), 11 clock swaps; round 2: 7 hold and 23 slew buffers, 531 swaps, 60 larger drives, 5 clock swaps; every signal net routed again, 0 router markers | closure-build-4 | bba54d7 |
+| Top slew at SS | at most 320 ps | 303.6 ps at worst | closure-build-4 | bba54d7 |
+| Top port skew | within 44.45 ps of the mean | 43.1 ps | closure-build-4 | bba54d7 |
+| Top DRC and LVS | no marker beyond a stock block's | 0 (183 of 912 windows) and 0 | closure-build-4 | bba54d7 |
+| Top router markers, ECO route included | none | 0 | closure-build-4 | bba54d7 |
+| Top static IR drop | 2% (share of 3%) | 1.27% (VDD) and 1.69% (VSS) | closure-build-4 | bba54d7 |
 | Top die area | at most 86,196 um2 | 86,195.4 um2 | release-build-3 | 7cbd085 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (release 1.0: with the release bars, release-build-3) | closure-build-1 | 2d6ea99 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with record not judged, in the run that wrote runs/signoff.csv (release 1.0: with the release bars, release-build-3) | closure-build-4 | bba54d7 |
 | Top scan chains | every flip-flop on a chain that shifts | 9 chains, longest 3,165 flip-flops, shift clean | top-fence-1 | 085fab8 |
-| Flat timing of both levels | met at SS / FF | fails func SS by 2.5 ps at 2 endpoints (res_ready to the result FIFO's clock gates, a port reference 16 ps later than the views'); hold +2.2 ps at FF; shift passes (open) | closure-build-1 | 2d6ea99 |
-| Tile budgets on the routed top | met | three early misses at SS: node_sum[58] of tile 0 held 6.8 ps too long, lane_data[59] of tile 9 0.8 ps early, lane_sum[0] of tile 4 0.2 ps; all met at FF (open) | closure-build-1 | 2d6ea99 |
+| Flat timing of both levels | met at SS / FF | fails func SS by 8.1 ps at 4 endpoints (res_ready to the result FIFO's clock gates, against a port reference in a tile); hold +2.6 ps at FF; shift passes (open) | closure-build-4 | bba54d7 |
+| Tile budgets on the routed top | met | three misses at SS: node_valid of tile 6 arrives 5.8 ps late, node_b[3] of tile 4 0.2 ps late, lane_sum[0] of tile 4 required 0.2 ps early (in func and shift); all met at FF (open) | closure-build-4 | bba54d7 |
 | Clock arrival, tiles against the top's registers | balanced | tiles 639.7 ps mean at SS, 7.5 ps after the hop registers and 21.1 ps after the element port registers; spread 30.8 ps | closure-build-1 | 2d6ea99 |
 | Channels between tiles | at most 10 um | 7.25 um between columns, 7.68 um between rows | release-build-3 | 7cbd085 |
 | M6 tracks kept free | one third | 33.3%, in full-width bands | top-place-2 | b12e8f2 |
@@ -108,31 +108,26 @@ clean build gave SIGNOFF PASS with the release bars on both levels in one run.
 
 Open. Sign-off measures none of these, and signoff/pending is empty:
 
-- Flat timing fails at func SS by 2.5 ps on 2 endpoints in the signed-off build, the path from
-  res_ready to the result FIFO's clock gates (runs/closure-build-1.rst): the flat run's port
-  reference is a tile's register, 12.6 to 15.7 ps later at SS than the top's own. The ECO's port
-  floor and larger drives took those paths off the failures in build rb2, whose flat timing
-  failed only on its hop 15 setup miss (runs/closure-build-2.rst); not yet shown on a signed-off
-  build.
-- The tile budgets fail on three early checks at SS in the signed-off build, by 6.8, 0.8 and
-  0.2 ps. Build rb2's ECO met them in all four sessions (worst margin 0.0 ps, late, at
-  u_tile_1/node_b[52]); not yet shown on a signed-off build.
-- Main's head has not been built through sign-off. Build rb2b (the ECO of commit 9d8a193 on a
-  routed top of commit 29c5eb9) failed only rebuilt and record; a clean build of the fences'
-  fix (rb3) failed in its ECO, where larger drives in the full strip under tile 15 were
-  legalized up to 64 um away (runs/closure-build-3.rst). The fix undoes such a drive; run by hand
-  on rb3's round 1, it undid 54 of 63, but the new buffers were still legalized up to 63.4 um
-  from where they were put, and 103 of the 613 ECO cells lie more than 10 um from their nearest
-  load (slew buffers at a driver, and hold buffers of hop 15's scan inputs among them); their
-  cost in timing was not examined.
-- The top's flow repeated to the byte through global route in two runs of commit 19ab10a
-  (builds rb3 and rb4); before that commit a rebuild of 29c5eb9 parted at the clock tree's
-  legalization. Detailed routing and the ECO were not run twice, so that a clean run repeats
-  sign-off's rebuilt and record figures is not shown. The tile repeated to the byte again.
-- runs/signoff.csv holds the figures of build top-fence-1, written in commit 7b864f7. Build
-  rb2b's setup lies 24.6 ps above them, outside the 17.8 ps that sign-off's record check allows,
-  and its wire length 2.0% above.
-- The top's worst slew is 319.6 ps against the 320 ps limit, and its hold at FF +2.2 ps. The ECO's
+- Flat timing fails at func SS by 8.1 ps on 4 endpoints in build rb5 (runs/closure-build-4.rst),
+  the path from res_ready to the result FIFO's clock gates: the flat run's port reference is a
+  tile's register (u_tile_0, late arrival 688.2 ps at SS), later than the top's own. func FF and
+  shift at SS and FF pass (hold +2.6 ps at FF). The signed-off build before it
+  (closure-build-1) failed the same path by 2.5 ps. So `make signoff` still exits non-zero.
+- The tile budgets fail at SS in build rb5: in func, u_tile_6/node_valid arrives 5.8 ps late,
+  u_tile_4/node_b[3] 0.2 ps late and u_tile_4/lane_sum[0] is required 0.2 ps early; in shift,
+  the same lane_sum[0] pin. Both modes pass at FF.
+- The view correlation (make view-correlation) did not run on build rb5: make stops it when
+  flat-timing fails. Its last run is closure-build-1's.
+- Build rb5 is not one run of one commit: a clean build of 4d25436 through the ECO's first
+  round, then the ECO of bba54d7 and every stage after it in the same cache (runs/closure-build-4.rst).
+  Up to the ECO its slack and wire length at each stage equalled build rb3's, but a single
+  `make signoff` of main from an empty cache, and that it repeats sign-off's rebuilt and record
+  figures, are not shown. The tile repeated to the byte again.
+- The new buffers of the ECO are still legalized up to 63.4 um from where they were put (103 of
+  613 ECO cells more than 10 um from their nearest load in a hand run on rb3's round 1,
+  runs/closure-build-3.rst); their cost in timing was not examined.
+- The top's port skew is 43.1 ps against the 44.45 ps limit (u_spine.lane_valid, 43.1 ps after the
+  mean), its worst slew 303.6 ps against 320 ps and its hold at FF +2.6 ps. The ECO's
   second round routes every signal net again and no round checks what that route moves (build C2
   lost a pin to 333 ps that way, runs/top-fence-3.rst).
 - The ECO's routes destroy every signal net's wires and route them again from the guides, because
