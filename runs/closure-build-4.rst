@@ -78,6 +78,9 @@ included.
 The top's LEF view equalled the committed one to the byte; its three timing views differed and were
 renewed.
 
+The routed top, drawn by ``make -C flow/vru_top picture`` from its final database, is
+runs/vru_top_routed_rb5.png.
+
 Sign-off
 --------
 

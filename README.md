@@ -6,7 +6,7 @@ order, and returns the sum with the command's tag and the merged exception flags
 ASAP7 at 1.125 GHz (889 ps) as sixteen identical lane tiles (vru_tile), hardened once, under a control
 top (vru_top) that holds the spine, the sequencer and the AXI4-Lite registers.
 
-![Routed top: sixteen tiles in two rows of eight, the west region at the left](runs/vru_top_routed.png)
+![Routed top of build rb5: sixteen tiles in two rows of eight, the west region at the left](runs/vru_top_routed_rb5.png)
 
 Release 1.0 is commit 7cbd085. From a clean checkout of it, `make -j2 -k signoff CORES=8
 SIGNOFF_FLAGS=--release` rebuilt both levels from RTL to GDS in 106 minutes and gave SIGNOFF PASS
