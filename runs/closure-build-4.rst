@@ -102,6 +102,10 @@ shift      +4,735 / +6.5    +4,832 / +2.6
 - IR drop 1.27% on VDD and 1.69% on VSS (limit 2%).
 - DRC: 0 markers on 183 of the die's 912 windows. LVS: clean. Router markers: 0.
 
+A second run on the same database, ``signoff run signoff/vru_top.toml -j 8 --out
+build/signoff/vru_top-record``, gave SIGNOFF PASS with 31 checks, record included (17 of 17 items),
+and the same figures.
+
 The project's checks
 --------------------
 
