@@ -40,9 +40,8 @@ clean clone of commit 4d25436 through the top's ECO, and the same cache then too
 commit bba54d7 and every stage after it (runs/closure-build-4.rst). The tile repeated to the byte
 and gave SIGNOFF PASS (29 checks). With the top's timing views renewed from that build (commit
 778e0b6), the top gave SIGNOFF PASS (31 checks, record included, after the run that wrote
-runs/signoff.csv), with
-setup +6.8 ps at SS, hold +2.6 ps at FF, the worst slew 303.6 ps and port skew 43.1 ps against
-44.45 ps. The project's checks that `make signoff` runs after both sign-offs still fail on that
+runs/signoff.csv), with setup +6.8 ps at SS, hold +2.6 ps at FF, the worst slew 303.6 ps and port
+skew 43.1 ps against 44.45 ps. The project's checks that `make signoff` runs after both sign-offs still fail on that
 build: flat timing misses func SS by 8.1 ps at 4 endpoints, and the tile budgets miss three pins
 at SS by up to 5.8 ps (Status). A single `make signoff` of main from an empty cache has not been
 run since.
