@@ -8,6 +8,9 @@ top (vru_top) that holds the spine, the sequencer and the AXI4-Lite registers.
 
 ![Routed top of build rb5: sixteen tiles in two rows of eight, the west region at the left](runs/vru_top_routed_rb5.png)
 
+Main is not signed off, because flat timing and the tile budgets miss in the project's checks that
+`make signoff` runs after both levels' sign-off (signoff/pending).
+
 Release 1.0 is commit 7cbd085. From a clean checkout of it, `make -j2 -k signoff CORES=8
 SIGNOFF_FLAGS=--release` rebuilt both levels from RTL to GDS in 106 minutes and gave SIGNOFF PASS
 with the release bars on the tile (vru_tile, 29 checks) and on the top (vru_top, 31 checks), die
@@ -30,7 +33,7 @@ its pins. A build of commit 5151519 from an empty cache, with the ECO of commit 
 views renewed from it (commit 2d6ea99), gave SIGNOFF PASS on the tile (29 checks) and on the top
 (31 checks), with the top's setup +9.6 ps at SS, hold +2.2 ps at FF and the worst slew 319.6 ps
 (runs/closure-build-1.rst). Its flat timing fails at func SS by 2.5 ps on a port path of the top,
-and the tile budgets fail on three pins by up to 6.8 ps, both listed under Status.
+and the tile budgets fail on three pins by up to 6.8 ps.
 
 Main's ECO aims at those two misses (runs/closure-build-2.rst): a setup floor 17 ps higher on
 paths from the data inputs of clk, a larger drive where the swaps have nothing left, hold buffers
@@ -41,10 +44,8 @@ commit bba54d7 and every stage after it (runs/closure-build-4.rst). The tile rep
 and gave SIGNOFF PASS (29 checks). With the top's timing views renewed from that build (commit
 778e0b6), the top gave SIGNOFF PASS (31 checks, record included, after the run that wrote
 runs/signoff.csv), with setup +6.8 ps at SS, hold +2.6 ps at FF, the worst slew 303.6 ps and port
-skew 43.1 ps against 44.45 ps. The project's checks that `make signoff` runs after both sign-offs still fail on that
-build: flat timing misses func SS by 8.1 ps at 4 endpoints, and the tile budgets miss three pins
-at SS by up to 5.8 ps (Status). A single `make signoff` of main from an empty cache has not been
-run since.
+skew 43.1 ps against 44.45 ps. The project's checks on that build fail on flat timing and the
+tile budgets, and the view correlation did not run (signoff/pending).
 
 RTL freeze is declared. The RTL and the outline of both levels (doc/plan.rst, sections Floorplan and
 RTL freeze) are frozen from commit d475249 on, and a later RTL change needs a reason from a report,
@@ -81,8 +82,8 @@ a review or a failing test. Line and branch coverage runs in CI from the freeze 
 | Top die area | at most 86,196 um2 | 86,195.4 um2 | release-build-3 | 7cbd085 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (release 1.0: with the release bars, release-build-3) | closure-build-4 | bba54d7 |
 | Top scan chains | every flip-flop on a chain that shifts | 9 chains, longest 3,165 flip-flops, shift clean | top-fence-1 | 085fab8 |
-| Flat timing of both levels | met at SS / FF | fails func SS by 8.1 ps at 4 endpoints (res_ready to the result FIFO's clock gates, against a port reference in a tile); hold +2.6 ps at FF; shift passes (open) | closure-build-4 | bba54d7 |
-| Tile budgets on the routed top | met | three misses at SS: node_valid of tile 6 arrives 5.8 ps late, node_b[3] of tile 4 0.2 ps late, lane_sum[0] of tile 4 required 0.2 ps early (in func and shift); all met at FF (open) | closure-build-4 | bba54d7 |
+| Flat timing of both levels | met at SS / FF | fails at func SS (open: figure in signoff/pending, row flat-timing); func FF and shift pass | closure-build-4 | bba54d7 |
+| Tile budgets on the routed top | met | three pins miss at SS (open: figures in signoff/pending, row tile-budgets); all met at FF | closure-build-4 | bba54d7 |
 | Clock arrival, tiles against the top's registers | balanced | tiles 639.7 ps mean at SS, 7.5 ps after the hop registers and 21.1 ps after the element port registers; spread 30.8 ps | closure-build-1 | 2d6ea99 |
 | Channels between tiles | at most 10 um | 7.25 um between columns, 7.68 um between rows | release-build-3 | 7cbd085 |
 | M6 tracks kept free | one third | 33.3%, in full-width bands | top-place-2 | b12e8f2 |
@@ -106,18 +107,9 @@ the final netlists of both levels, the hand-off set with its read-back (make han
 project's own checks, each seen to fail on its bad input, and release 1.0 (doc/release.rst), whose
 clean build gave SIGNOFF PASS with the release bars on both levels in one run.
 
-Open. Sign-off measures none of these, and signoff/pending is empty:
+Open. The checks of `make checks` that main fails or could not run stand in signoff/pending, a
+row each with its figure and cause: flat-timing, tile-budgets and view-correlation. Also open:
 
-- Flat timing fails at func SS by 8.1 ps on 4 endpoints in build rb5 (runs/closure-build-4.rst),
-  the path from res_ready to the result FIFO's clock gates: the flat run's port reference is a
-  tile's register (u_tile_0, late arrival 688.2 ps at SS), later than the top's own. func FF and
-  shift at SS and FF pass (hold +2.6 ps at FF). The signed-off build before it
-  (closure-build-1) failed the same path by 2.5 ps. So `make signoff` still exits non-zero.
-- The tile budgets fail at SS in build rb5: in func, u_tile_6/node_valid arrives 5.8 ps late,
-  u_tile_4/node_b[3] 0.2 ps late and u_tile_4/lane_sum[0] is required 0.2 ps early; in shift,
-  the same lane_sum[0] pin. Both modes pass at FF.
-- The view correlation (make view-correlation) did not run on build rb5: make stops it when
-  flat-timing fails. Its last run is closure-build-1's.
 - Build rb5 is not one run of one commit: a clean build of 4d25436 through the ECO's first
   round, then the ECO of bba54d7 and every stage after it in the same cache (runs/closure-build-4.rst).
   Up to the ECO its slack and wire length at each stage equalled build rb3's, but a single
